@@ -1,0 +1,417 @@
+..
+   ----------------------------------------------------------------------
+   specification.rst
+   Balloch-TXAS block specification
+   ----------------------------------------------------------------------
+
+=====================================
+Balloch-TXAS block specification
+=====================================
+
+1 Overview
+==========
+
+Balloch-TXAS is the transmit anti-spoof and tag-enforcement block of a
+dual-port 200GbE SmartNIC. It sits between the transmit scheduler and the two
+MACs and enforces SR-IOV policy for 256 virtual functions (VFs), 128 on each
+port. Every frame is checked against a hashed source-MAC allow list, a VLAN
+allow list and a per-VF policy, and then passes with its tags rewritten or is
+dropped whole. Per-VF counters record what passed and what was dropped.
+
+The block is one flat level, ``balloch_txas``, in ASAP7. The core clock runs
+at 1.0 GHz at SS, 0.63 V and 100 C. It has about 50,000 standard cells and 21
+SRAM macros. A 32-bit register port on a 250 MHz management clock writes the
+tables and reads the counters.
+
+Frames on both streams carry no FCS, because the MAC appends it. Back-to-back
+65-byte frames at 200 Gb/s, with 20 bytes of preamble and gap each, arrive
+at 200e9 / (85 x 8) = 294.1 M frames/s. Each takes three beats, so the lane
+needs 882 M beats/s, and one beat a cycle at 1.0 GHz leaves 12% margin.
+
+1.1 Block diagram
+-----------------
+
+Each port has its own lane. A lane holds its frames in a fixed-length
+pipeline while one lookup engine, shared on alternate cycles, decides the
+verdict. The units are listed below in data-flow order.
+
+========================  ===============  =====================================================
+Module                    Instances        Function
+========================  ===============  =====================================================
+``txas_rx_slice``         one a lane       input skid, registered ``tready``, frame spacing,
+                                           beat reservation for insertions, register bubbles
+``txas_parser``           one a lane       DA, SA, tags, EtherType and VF of the first beat
+``txas_hold``             one a lane       holding pipeline, stalls only for the MAC
+``txas_verdict_fifo``     one a lane       verdicts in frame order, 8 entries
+``txas_rewrite``          one a lane       tag insert or strip, realignment, whole-frame drop
+``txas_tx_slice``         one a lane       output register and skid, driven by ``mac*_tready``
+``txas_lane``             two              one port's lane
+``txas_lookup``           one              slot arbiter, hash, SRAM access, compare, verdict
+``txas_class_table``      in lookup        16 EtherType classes in flip-flops
+``txas_counters``         one a lane       four counter banks, read-modify-write
+``txas_reg_mgmt``         one              register port, management side
+``txas_reg_core``         one              register port, core side, table writes, sweep
+wrappers                                   ``txas_sram_mac``, ``txas_sram_vlan``,
+                                           ``txas_sram_policy``, ``txas_sram_counter``,
+                                           ``txas_clock_gate``, ``txas_sync``,
+                                           ``txas_reset_sync``
+========================  ===============  =====================================================
+
+2 Frame processing
+==================
+
+2.1 Stream format
+-----------------
+
+Both input streams and both output streams are AXI4-Stream with a 256-bit
+``tdata``. Byte *i* of a beat is ``tdata[8i+7:8i]``, and byte 0 is the first
+on the wire. A beat other than the last of its frame has ``tkeep`` all ones.
+The last beat has ``tkeep`` set on bytes 0 to *b*-1 and clear above, with *b*
+from 1 to 32. A frame has from 1 to 16,383 bytes. Other ``tkeep`` patterns
+are outside this specification.
+
+``tuser[6:0]`` is the VF within the port, so the global VF (gVF) is {lane,
+``tuser[6:0]``}. The block reads ``tuser`` on the first beat of a frame and
+drives that value on every output beat of the frame. ``tuser[15:7]`` passes
+through unchanged.
+
+Multi-byte header fields are big-endian on the wire. The DA is bytes 0 to 5,
+the SA bytes 6 to 11, and the SA as a 48-bit number has byte 6 in bits
+[47:40]. A TPID or EtherType is {byte *n*, byte *n*\+1}.
+
+2.2 Parsing
+-----------
+
+The parser reads only the first beat, because every field that the verdict
+needs lies in the first 22 bytes. A tag is a TPID of 0x8100 (C-tag) or
+0x88A8 (S-tag) followed by a 2-byte TCI, whose low 12 bits are the VID. The
+parser looks for a tag at byte 12 and, if one is found, for a second at byte
+16. The table below gives the arriving tag forms that the verdict uses, where
+*L* is the frame length in bytes.
+
+===========  ================================================================
+Form         Rule
+===========  ================================================================
+runt         *L* < 14, or a TPID at byte 12 and *L* < 18
+untagged     no TPID at byte 12
+priority     0x8100 at byte 12 with VID 0, no TPID at byte 16
+C-tagged     0x8100 at byte 12 with VID 1 to 4095, no TPID at byte 16
+S-tagged     0x88A8 at byte 12, no TPID at byte 16
+multi        a TPID at byte 12 and another at byte 16 (two or more tags)
+===========  ================================================================
+
+The EtherType is the two bytes after the tags: bytes 12 and 13 of an
+untagged frame, and bytes 16 and 17 of a frame with one tag. The checked VID
+is the tag's VID for a C-tagged frame and 0 for an untagged or priority
+frame.
+
+2.3 Tag modes
+-------------
+
+Each VF has one of four tag modes, set in its policy entry. The table below
+gives the outcome of each arriving form in each mode for a frame that has
+passed the spoof check. "VLAN" means that the frame passes only if the VLAN
+allow list holds (gVF, checked VID). "drop" is a tag and EtherType drop.
+
+===========  =================  ================  ================  ===================
+Form         0 transparent      1 insert one      2 insert two      3 strip priority
+===========  =================  ================  ================  ===================
+untagged     VLAN, unchanged    insert C-tag      insert S, C-tag   unchanged
+priority     VLAN, unchanged    drop              drop              remove the tag
+C-tagged     VLAN, unchanged    drop              drop              drop
+S-tagged     drop               drop              drop              drop
+multi        drop               drop              drop              drop
+===========  =================  ================  ================  ===================
+
+An inserted C-tag is TPID 0x8100 with the policy's C-tag TCI. Insert one
+places it at byte 12, after the SA, so the frame grows by 4 bytes. Insert two
+places TPID 0x88A8 with the S-tag TCI at byte 12 and the C-tag at byte 16,
+and the frame grows by 8 bytes. Strip priority removes bytes 12 to 15, so the
+frame shrinks by 4 bytes. Every byte that follows moves by the same amount,
+across beat boundaries, and the output is packed into full beats with a
+partial last beat.
+
+2.4 Verdict
+-----------
+
+Each frame gets exactly one verdict, decided in the order below.
+
+1. A runt is a tag and EtherType drop. It takes no spoof check.
+2. The spoof check: the frame passes it if one valid way of the MAC allow
+   list at index hash_mac(SA, gVF) holds this SA and this gVF. Otherwise it is
+   a spoof drop.
+3. The policy check: the tag mode that travels with the frame (section 2.6)
+   must equal the mode in the policy entry that the lookup reads. Otherwise
+   the frame is a tag and EtherType drop.
+4. The tag check of section 2.3.
+5. The EtherType check: the frame passes if some EtherType class that matches
+   its EtherType has its bit set in the VF's class mask. Otherwise it is a
+   tag and EtherType drop.
+
+A frame that passes every step leaves with its rewrite. A dropped frame
+leaves nothing on the MAC stream.
+
+2.5 Hash functions
+------------------
+
+Software places each table entry at the index below, in any way of that
+index. ``^`` is bitwise exclusive OR, and gVF is 8 bits.
+
+==========  ====================================================================
+Table       Index
+==========  ====================================================================
+MAC         SA[47:40] ^ SA[39:32] ^ SA[31:24] ^ SA[23:16] ^ SA[15:8] ^ SA[7:0] ^ gVF
+VLAN        VID[7:0] ^ {4'b0000, VID[11:8]} ^ gVF
+policy      gVF
+==========  ====================================================================
+
+A set of entries that share an index and exceed its ways cannot all be held.
+The driver then refuses the entry, because the block has no overflow store.
+
+2.6 Tag mode in the lane
+------------------------
+
+Each lane keeps the tag mode of its 128 VFs in flip-flops, written together
+with the policy entry. The lane reads a frame's mode when its first beat
+leaves the input skid, and the mode then travels with the frame. It decides
+the beat reservation below, and the verdict compares it with the policy
+entry (section 2.4, step 3). A policy write therefore never pairs one
+entry's mode with another entry's tags. A frame that straddles a mode change
+is dropped and counted, and software can avoid the loss by idling the VF.
+
+2.7 Pipeline and spacing
+------------------------
+
+Beats enter a two-entry input skid. ``sch*_tready`` is registered. Behind
+the skid the lane releases beats under three rules, in unstalled cycles
+only:
+
+- frame starts are at least two cycles apart, and frame ends are at least two
+  cycles apart (a one-beat frame is both);
+- after the last beat of a frame whose output needs one more beat than its
+  input, the next cycle carries no beat (the reservation);
+- a register-port bubble request holds beats back for two cycles.
+
+The output needs one more beat when the last input beat holds *b* bytes and
+the mode is insert one with *b* > 28, insert two with *b* > 24, or strip
+priority on a priority frame with *b* > 4. A strip frame emits nothing in
+its first beat's cycle, because each output beat takes 4 bytes of the next
+input beat. The reservation is made whatever the verdict, because it is
+decided before the verdict is known.
+
+The lane issues one lookup per frame on its first beat. The holding stages
+advance together in every cycle that the MAC side has not stalled, so beats,
+bubbles and reservations keep their order and spacing. The rewrite fills a
+reserved cycle with the bytes carried from the frame's last beat. The
+rewrite takes a first beat only with a verdict at the head of the verdict
+FIFO. The holding pipeline is long enough that this always holds, and the
+testbench asserts it.
+
+``mac*_tready`` drives the load enables of the output register and its skid
+directly. The rest of the lane sees a registered stall, so no combinational
+path runs from ``mac*_tready`` to ``sch*_tready``.
+
+2.8 Throughput and latency
+--------------------------
+
+Each lane carries one beat a cycle for frames of 64 bytes and more. A frame
+that gains an output beat takes one more input cycle, so the output still
+carries one beat a cycle. A one-beat frame is accepted at one frame every two
+cycles.
+
+Latency is counted from the clock edge that accepts a frame's first beat to
+the edge that presents its first output beat, with ``mac*_tready`` high. It
+is at most 13 cycles for every frame, and the table below gives the budget.
+
+=====================================  ========
+Step                                   Cycles
+=====================================  ========
+Input slice                            1
+Parse                                  1
+Hash and EtherType class match         1
+Wait for the lane's lookup slot        0 or 1
+SRAM read, data registered             1
+Way compare, VLAN compare, policy      1
+Verdict and rewrite control            1
+Verdict to lane                        1
+Rewrite, two stages                    2
+Output slice                           1
+Strip priority, first output beat      0 or 1
+=====================================  ========
+
+The sum is at most 12 cycles. The last cycle of margin is kept for a
+repeater stage that placement may need.
+
+2.9 Lookup engine
+-----------------
+
+One lookup engine serves both lanes. It owns even cycles for lane 0 and odd
+cycles for lane 1, counted from a phase bit that starts at reset. In its
+lane's slot a lookup reads every MAC way and every VLAN way at their indices,
+and the policy entry of the gVF, in one cycle. Because frame starts are two
+cycles apart, a lane never needs more than its own slots, and a lookup waits
+at most one cycle. A slot in which its lane has no lookup is free for one
+table write from the register port. A stalled lane does not stall lookups,
+because verdicts wait in the verdict FIFO.
+
+The tables are given below. The MAC allow list has ``MAC_WAYS`` ways, 8 in
+this build and 4 to 8 by the parameter.
+
+==============  ====================  =======  =========================================
+Table           Macro                 Count    Entry
+==============  ====================  =======  =========================================
+MAC allow       ``fakeram_256x64``    8        [47:0] MAC, [55:48] gVF, [56] valid
+VLAN allow      ``fakeram7_256x32``   4        [11:0] VID, [19:12] gVF, [20] valid
+Policy          ``fakeram_256x128``   1        [15:0] S-tag TCI, [31:16] C-tag TCI,
+                                               [47:32] class mask, [49:48] tag mode
+Counters        ``fakeram7_128x64``   8        64-bit count
+==============  ====================  =======  =========================================
+
+Bits that the table does not name are reserved. Software writes them as 0,
+and the block ignores them.
+
+The EtherType class table holds 16 entries in flip-flops. Entry *i* has a
+16-bit value and a 16-bit mask, and matches EtherType *e* when (*e* ^
+value) & mask is 0. After reset every entry is 0, and so matches every
+EtherType.
+
+2.10 Counters
+-------------
+
+Each lane has four counter banks of 128 64-bit counters, indexed by
+``tuser[6:0]``. The banks are given below.
+
+======  =================================  ==============================
+Bank    Counts                             Added at a frame's last beat
+======  =================================  ==============================
+0       passed frames                      1
+1       passed bytes                       the output length
+2       spoof drops                        1
+3       tag and EtherType drops            1
+======  =================================  ==============================
+
+Counts wrap modulo 2^64. Each bank does one access a cycle: reads take even
+cycles and writes odd cycles, and an update writes three cycles after its
+read. An update whose VF is still in flight takes its count from the
+forwarding path, so no update is lost. A lane ends at most one frame every
+two cycles, so frame updates alone can fill every read slot.
+
+2.11 Reset and sweep
+--------------------
+
+After a core reset the register core writes zero to every address of every
+table and counter bank, 256 cycles in all. Both ``sch*_tready`` and the
+register acknowledge stay low until the sweep ends. After the sweep every
+VF is transparent with a class mask of 0, so every frame is dropped until
+software writes the tables.
+
+3 Register port
+===============
+
+The register port, its register map and the outcome of every conflict are
+given in the interface specification. This section gives the structure.
+
+Only the register port crosses between clocks. The management side starts an
+access from its own request register, which it raises when ``reg_req`` is
+high and the returned acknowledge and busy levels are low. It copies the
+address, write flag and data into its own registers, which are held while
+the request level is high. The request level crosses to the core through a
+two-stage synchronizer, and the fields cross as held, qualified data. The
+core copies them when it takes the request.
+
+The core returns an acknowledge level and a busy level. Busy is high from
+taking a request until the acknowledge has fallen. The acknowledge crosses
+through three stages and busy through two. A core-ready level (core out of
+reset and sweep done) crosses through one flip-flop that ``core_rst_n``
+clears asynchronously, followed by an ordinary two-stage synchronizer, so
+every management flip-flop sees ready fall at the same edge. An acknowledge
+counts only while ready is high. The read data crosses as held, qualified
+data, and ``reg_rdata`` is registered at the edge that raises ``reg_ack``.
+The crossing's data registers have no reset, so a reset of one side never
+changes data that the other side is capturing.
+
+A table write waits for a free lookup slot, and a counter read for a free
+read slot of its bank. A register access that has waited 32 cycles asks a
+lane for a two-cycle input bubble (lane 0 for a table write, the counter's
+own lane for a counter read), which frees one slot whatever the lane's
+phase. The management port is therefore never starved.
+
+4 Clocks and resets
+===================
+
+4.1 Clocks
+----------
+
+The clocks are given below.
+
+============  ========  ==========  ===============================================
+Clock         Period    Domain      Use
+============  ========  ==========  ===============================================
+``core_clk``  1.0 ns    core        lanes, lookup, counters, register core
+``mgmt_clk``  4.0 ns    management  register port, management side
+============  ========  ==========  ===============================================
+
+The two clocks are asynchronous. In scan shift both run at 10 ns.
+
+4.2 Resets
+----------
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage synchronizer in its own domain. Every other register uses a
+synchronous reset, because ASAP7 has no scan flip-flop with an asynchronous
+reset. ``sch*_tready`` and ``mac*_tvalid`` are gated at the pin by
+``core_rst_n``, and ``reg_ack`` by ``mgmt_rst_n``, so no port completes a
+transfer at the first edge of a reset.
+
+The minimum reset lengths are given below. Each clock must run during its
+reset.
+
+==============  ===================  ==============================================
+Reset           Minimum length       What it must clear
+==============  ===================  ==============================================
+``core_rst_n``  4 ``core_clk``       synchronizer, then a synchronous reset edge of
+                cycles (4 ns)        every core register and the core-ready level
+``mgmt_rst_n``  4 ``mgmt_clk``       synchronizer, then a synchronous reset edge of
+                cycles (16 ns)       every management register, and time for the core
+                                     to take a request that was raised before the
+                                     reset (three ``core_clk`` cycles)
+==============  ===================  ==============================================
+
+4.3 A core reset alone
+----------------------
+
+Frames inside the block are lost and not counted. A frame cut on the MAC
+side stops without ``tlast``, and the MAC must discard it. The beats that
+the scheduler sends after the reset are taken as a new frame, so the
+scheduler must restart its frames with the block. The tables and counters
+are swept to zero after the release. A register access that was pending is
+kept raised by the management side and is carried out after the sweep. One
+that the core had already carried out before the reset is carried out again,
+because its acknowledge was lost. ``reg_ack`` never pulses while the core is
+in reset or sweeping.
+
+4.4 A management reset alone
+----------------------------
+
+Traffic, tables and counters are unaffected. A request that the core has
+not yet carried out is dropped, so an access happens whole or not at all. An
+access that the core has carried out completes without ``reg_ack``. After
+the release the management side waits for busy to read low before it starts
+a request, so the first access can take a few cycles longer.
+
+4.5 Both resets
+---------------
+
+Both resets together act as a core reset with no request pending.
+
+5 Test
+======
+
+The design has full scan with ASAP7's SDFH flip-flops, in 16 chains: 15 on
+``core_clk`` and one on ``mgmt_clk``. No chain mixes clocks. Clock gates take
+``scan_en`` as their test enable, and SRAM enables are held off in
+``scan_mode``. In ``scan_mode`` the reset synchronizers are bypassed, so the
+four reset synchronizer flip-flops and the core-ready flip-flop that
+``core_rst_n`` clears are the only registers outside the chains. The scan
+ports stand in the RTL with ``scan_out`` tied low, and the flow stitches the
+chains.

@@ -1,0 +1,29 @@
+// ----------------------------------------------------------------------
+// fakeram7_256x32.sv
+// Simulation model of the fakeram7_256x32 macro
+// ----------------------------------------------------------------------
+
+module fakeram7_256x32 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [31:0]  wd_in,
+  output logic [31:0]  rd_out
+);
+
+  logic [31:0] mem [0:255];
+
+  // Write stores the word, read gives the old word
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {32{1'bx}};
+    end
+  end
+
+endmodule
