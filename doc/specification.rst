@@ -415,3 +415,286 @@ four reset synchronizer flip-flops and the core-ready flip-flop that
 ``core_rst_n`` clears are the only registers outside the chains. The scan
 ports stand in the RTL with ``scan_out`` tied low, and the flow stitches the
 chains.
+
+6 Timing budgets
+================
+
+6.1 Grade set-up
+----------------
+
+The block is timed at SS, 0.63 V and 100 C with a core clock period of
+1000 ps. The grade set-up tightens the kit's views with the derates and
+limits below.
+
+============================  ========================  ========================================
+Item                          Value                     Origin
+============================  ========================  ========================================
+Cell delay derate, late       1.092                     5% OCV and 4% aging (1.05 x 1.04)
+Cell delay derate, early      0.95                      5% OCV
+Net delay derate              1.05 late, 0.95 early     5% OCV
+SRAM derate, late             1.144                     10% for a typical-only view and 4% aging
+                                                        (1.10 x 1.04)
+SRAM derate, early            0.90                      10% for a typical-only view
+Clock uncertainty             30 ps setup, 10 ps hold
+Maximum transition            80 ps data, 50 ps clock
+============================  ========================  ========================================
+
+The SRAMs have a typical view only. A derate on a library cell replaces the
+global one, so the SRAM derate carries the aging factor again. Hold is met
+at SS and at FF with the early derates.
+
+After the late derate and the setup uncertainty, a path between two
+flip-flops has (1000 - 30) / 1.092 = 888 ps of SS cell delay, the
+clock-to-output included.
+
+6.2 Internal paths
+------------------
+
+The slowest internal paths are the SRAM read and the 64-bit counter add, and
+each has a cycle of its own. The read arc of every macro is 218 ps in its
+view, or 218 x 1.144 = 249 ps after the derate. That leaves 721 ps
+(1000 - 30 - 249) for the wire to the read-data register and its setup.
+Every SRAM input has 50 ps of setup and 50 ps of hold in the views, and the
+inputs are expected to need hold buffers near the macro pins.
+
+6.3 Ports
+---------
+
+The time inside the block for a port is the clock period less the port's
+budget and the 30 ps setup uncertainty. The table below gives it for each
+port group, with the structure that uses it.
+
+==========================  ========  ========  ====================================================
+Ports                       Budget    Inside    Structure
+==========================  ========  ========  ====================================================
+``sch*`` data inputs        400 ps    570 ps    pin to flip-flop
+``sch*_tready``             400 ps    570 ps    flip-flop, reset gate, pin
+``mac*`` data outputs       350 ps    620 ps    flip-flop to pin, ``mac*_tvalid`` through its reset
+                                                gate
+``mac*_tready``             350 ps    620 ps    buffer tree to about 610 load enables
+``reg_*`` inputs            2.0 ns    1970 ps   pin to flip-flop, on the 4.0 ns ``mgmt_clk``
+``reg_ack``, ``reg_rdata``  2.0 ns    1970 ps   flip-flop to pin, ``reg_ack`` through its reset gate
+==========================  ========  ========  ====================================================
+
+``mac*_tready`` has the largest fan-out of any port. The output register and
+its skid entry each hold 305 bits (256 of ``tdata``, 32 of ``tkeep``, 16 of
+``tuser`` and ``tlast``), so the pin drives about 610 load enables. A buffer
+tree with a fan-out of eight needs four levels to reach them. The output
+slice is placed at the notch edge beside its own pins, and the tree
+therefore spans only the slice.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The core is L-shaped. Its bounding box has a width W and a height H in the
+ratio 5:4, and the northeast corner (30% of the width and half the height)
+is notched out for the MACs' transmit FIFOs. The core area is therefore 0.85
+W H, or 0.68 W^2 with H = 0.8 W.
+
+The macro area is taken from the sizes in the kit's LEF views, given below.
+
+======================  ==============  ======  ============
+Macro                   Size (um)       Count   Area (um2)
+======================  ==============  ======  ============
+``fakeram_256x64``      16.72 x 42.0    8       5,617.9
+``fakeram7_256x32``     8.36 x 42.0     4       1,404.5
+``fakeram_256x128``     16.72 x 84.0    1       1,404.5
+``fakeram7_128x64``     16.72 x 21.6    8       2,889.2
+Total                                   21      11,316.1
+======================  ==============  ======  ============
+
+The standard cells of the size estimate (section 10) take about 8,000 um2.
+Its 14,550 flip-flops are SDFHx1 scan flip-flops of 1.35 x 0.27 um, which
+come to 5,300 um2. The other 33,650 cells of the upper estimate add
+2,700 um2 at an average of 0.08 um2 (a NAND2xp5 is 0.058 um2 and an AO22x1
+0.131 um2).
+
+At the starting utilization of 52%, cells and macros need (8,000 + 11,316) /
+0.52 = 37,146 um2 of core. This gives W = 233.7 um, which is rounded up to
+235 um. The first estimate of the outline is given below.
+
+==============  ================================
+Quantity        First estimate
+==============  ================================
+Bounding box    235 x 188 um
+Notch           70.5 x 94 um
+Core area       37,553 um2 (44,180 less 6,627)
+Utilization     51.4%
+==============  ================================
+
+The outline is fixed at RTL freeze from the measured cell area, with the
+same ratio, notch and starting utilization. Every edge is snapped to the
+0.27 um row height and the 0.054 um site width.
+
+7.2 Regions
+-----------
+
+Both lanes enter on the west edge and leave on an edge of the notch. Lane 0
+enters in the south half and leaves on the vertical edge of the notch, in
+the north half. Lane 1 enters in the north half and leaves on the horizontal
+edge of the notch, which is the top of the arm under it. The lanes therefore
+cross once, right after their input slices in the west strip, and then run
+eastward in the half where they leave. The regions are given below.
+
+==============================  ============================================================
+Region                          Contents
+==============================  ============================================================
+West strip, about 0.08 W        both input slices at their pins, lane crossover
+North half, west of the notch   lane 0, with its output slice at the vertical edge of the
+                                notch
+South half and the arm          lane 1, with its output slice at the horizontal edge of the
+                                notch
+Middle, around 0.5 H            lookup engine, class table, register core
+South edge                      policy SRAM, then the MAC ways in facing pairs
+North edge                      4 VLAN SRAMs in facing pairs, lane 0 counter banks beside
+                                the notch
+East edge of the arm            lane 1 counter banks
+Northwest corner                management side of the register port
+==============================  ============================================================
+
+The crossover moves 305 bits and a valid of each lane, about 610 signals,
+from one half to the other. The west strip is 18.8 um wide and has 522
+vertical tracks on M3, 391 on M5 and 293 on M7, about 1,200 in all, and the
+crossover needs about half of them. The two input skids hold 1,224
+flip-flops (two entries of 306 bits in each lane), about 450 um2 in a strip
+of 3,534 um2.
+
+Every fakeram view has all its signal pins on its west edge, on M4. Two
+macros form a facing pair when one of them is mirrored and their pin edges
+face each other across an 8 um channel. The channel holds the clock gates
+and the buffers on the pins of both macros. A macro outside a pair has its
+pin edge toward the logic that it serves, and no macro stands in front of a
+pin segment. Along the south edge the policy SRAM and four facing pairs of
+MAC ways take 16.72 + 4 x (2 x 16.72 + 8) = 182.5 um of the 235 um, before
+the gaps between them.
+
+The macro obstructions cover only M1 to M4. Lane buses and other signals may
+therefore cross the macros on M5 to M7.
+
+7.3 Pins
+--------
+
+Each interface has its pins in a segment of its own. A stream interface has
+307 pins (256 ``tdata``, 32 ``tkeep``, 16 ``tuser``, ``tlast``, ``tvalid``
+and ``tready``). The north segment holds the register port (83 pins), the
+clocks and resets (4) and the scan ports (34). The segments are given below,
+counted from the ports of ``balloch_txas``.
+
+========================  ========================  ======  =========  ===============
+Segment                   Ports                     Pins    Edge       Segment length
+========================  ========================  ======  =========  ===============
+West, south half          ``sch0_*``                307     94 um      58.9 um
+West, north half          ``sch1_*``                307     94 um      58.9 um
+Notch, vertical edge      ``mac0_*``                307     94 um      58.9 um
+Notch, horizontal edge    ``mac1_*``                307     70.5 um    58.9 um
+North, northwest corner   ``reg_*``, clocks,        121     164.5 um   23.2 um
+                          resets, ``scan_*``
+Total                                               1,349
+========================  ========================  ======  =========  ===============
+
+The segment lengths assume pins on M4 along vertical edges and on M5 along
+horizontal edges, both with a 0.048 um track pitch, and one pin every fourth
+track (0.192 um). The tightest edge is the horizontal edge of the notch,
+with 58.9 um of pins on 70.5 um. The north edge is measured west of the
+notch.
+
+8 Power grid
+============
+
+Rails on M1 and M2 follow the cell rows. Meshes on M8 and M9 carry the power
+and reach the rails through stacked vias. The supply pins of each macro are
+M4 stripes across its width, reached by stacked vias where the mesh crosses
+the macro. Straps on M5 to M7 are added only where the static drop needs
+them, because those layers carry the lane buses and the clock trunks.
+
+The drop limit is 2% of the supply on each rail, or 14 mV at the nominal
+0.7 V. The analysis puts 3 mW on each SRAM, 63 mW on the 21 macros. The
+power of the logic comes from the sign-off's power check on the testbench
+workload, and no estimate of it is made here.
+
+Each rail is fed at points on its M9 straps at an assumed bump pitch of
+40 um, which gives about 23 points a rail over the 37,553 um2 of the L.
+Integration must confirm that pitch. The drop is analysed from those points
+and not along whole straps, because a grid fed along all its top straps
+shows almost no drop.
+
+9 Clock tree
+============
+
+``core_clk`` enters in the north pin segment. Its trunk runs on M6 and M7
+down to the leaf buffers, at double width and double spacing (wires of
+0.064 um, 0.064 um apart), and each trunk wire takes three tracks of its
+layer. Only the nets below the leaf buffers, and pin access, use the lower
+layers.
+
+The SRAM clock pins hang on the register tree and not on a tree of their
+own, so each SRAM is clocked together with the flip-flops around it. Each
+SRAM clock pin (25 fF) is driven by an LVT clock gate of the ICGx8DC class,
+or by a gate and a buffer, placed within about 20 um of the pin. The 21
+gates stand in the SRAM wrappers. A smaller gate misses the 50 ps clock slew
+at SS. The slews below are for a clock pin with about 28 fF of wire at SS.
+
+==============================  ==========
+Gate driving an SRAM clock pin  Slew at SS
+==============================  ==========
+RVT ICGx4                       106 ps
+RVT ICGx8DC                     55 ps
+LVT ICGx8DC                     45 ps
+==============================  ==========
+
+``mgmt_clk`` has its own small tree in the northwest corner, beside the
+management side of the register port. The clock slew is at most 50 ps at
+every pin of both trees, at every corner and in both modes, and the trees
+are built to meet that limit at SS.
+
+10 Size
+=======
+
+The first synthesis counts the cells, and ``MAC_WAYS`` is then set within 4
+to 8 to come nearest to 50,000 cells. The estimate below is the reference
+for that count.
+
+====================================  ========================  ================
+Part                                  Flip-flops                Cells
+====================================  ========================  ================
+Two lanes                             10,500                    25,000
+Lookup engine and class table         1,400                     4,700
+Two counter engines                   2,200                     7,000
+Register port and sweep               450                       1,500
+Clock tree, repair and hold buffers                             6,000 to 10,000
+Total, estimate at 8 ways             14,550                    44,200 to 48,200
+Total, first synthesis                to be filled from the
+                                      first synthesis run
+====================================  ========================  ================
+
+The lanes include the slices, parser, holding pipeline, verdict FIFO and
+rewrite. Fewer ways only lower the count, so ``MAC_WAYS`` stays at 8
+whenever the count at 8 ways is 50,000 or less. Each way removed also takes
+one ``fakeram_256x64`` (702 um2) out of the macro area.
+
+11 Own measurements
+===================
+
+The sign-off command does not measure the targets below. The project's own
+scripts measure them, as listed.
+
+============================================  ==============================================
+Script                                        Target
+============================================  ==============================================
+Floorplan check, in CI on the placed design   utilization of the L-shaped core, keep-outs,
+                                              pin edges, macro orientation, chains, routing
+                                              layers
+Cell count by threshold flavour               SLVT at most 25% of the cells of the final
+                                              netlist
+Per-layer clock wiring report                 clock wiring above the leaf buffers on M6 and
+                                              M7
+Clock slew report on the final layout         clock slew at every tree pin, at every corner
+                                              and in every mode
+Scan shift simulation                         every chain shifts
+Four-state simulation                         no control output is unknown after reset
+Abstract check                                the LEF abstract matches the outline and pin
+                                              edges
+============================================  ==============================================

@@ -1,0 +1,119 @@
+..
+   ----------------------------------------------------------------------
+   design_review.rst
+   Plan review findings and what covers them
+   ----------------------------------------------------------------------
+
+============================
+ Balloch-TXAS design review
+============================
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and
+reported only the faults that they could show, and the plan was fixed for
+each of them. The area, macro fit, pin counts, lane crossover, SRAM read and
+counter-add timing, lookup slot rates and verdict FIFO depth were recomputed
+and held.
+
+The findings are given below. Rows R1 to R12 are those of the review, and
+rows C1 to C4 were found by a second reading of the plan.
+
+====  ======================================  ========  ======================================  ==========================
+#     Failing case                            Severity  Fix                                     Test or run
+====  ======================================  ========  ======================================  ==========================
+R1    The MAC holds ``mac*_tready`` low for   serious   ``mac*_tready`` drives the load         ``+test=backpressure``,
+      one cycle. A registered copy of it                enables and skid select of the output   placement timing report
+      acts one edge late, so the refused                slice through a buffer tree. The lane   from ``mac*_tready``
+      beat is overwritten, or every beat is             behind the slice sees a registered
+      held for two cycles.                              stall.
+R2    Back-to-back 64-byte frames in          serious   The tag mode is kept in lane            ``+test=latency``
+      insert-two mode leave as three beats              flip-flops and travels with the frame.
+      each. If the lane stalls for every                The input slice holds ``sch*_tready``
+      extra beat, later first beats leave 16            low for one cycle after the last beat,
+      or 17 cycles after they enter, over               and the holding stages stall only for
+      the limit of 13.                                  the MAC.
+R3    ``reg_req`` stays high across           serious   The management side starts an access    ``+test=regs``
+      ``reg_ack`` into the next access. A               only from its own request register,
+      handshake that waits for ``reg_req``              raised when ``reg_req`` is high and
+      to fall never starts the second                   the returned acknowledge and busy are
+      access.                                           low.
+R4    Under full traffic a one-cycle input    minor     After 32 cycles of waiting, the access  ``+test=regs``
+      bubble can fall in the other lane's               asks the lane for a two-cycle bubble,
+      phase. The frames behind it still fill            which frees a slot in either phase.
+      every slot of their lane, and a table             The interface specification states the
+      write or counter read waits without               worst-case register latency.
+      end.
+R5    ``core_rst_n`` falls between edges      serious   ``sch*_tready`` and ``mac*_tvalid``     ``+test=core_reset``,
+      while ``sch0_tvalid`` and                         are gated at the pin by                 ``+test=mgmt_reset``
+      ``sch0_tready`` are high. The                     ``core_rst_n``, and ``reg_ack`` by
+      synchronously reset ``tready``                    ``mgmt_rst_n``.
+      flip-flop is still high at the next
+      edge, and the scheduler retires a beat
+      that the lane loses. ``mac*_tvalid``
+      and ``reg_ack`` fail alike.
+R6    A core reset arrives while a read       serious   The crossing data registers have no     ``+test=core_reset``
+      acknowledge crosses. The read data is             reset. A core-ready level crosses to
+      cleared before the management side                the management side, and an
+      captures it, and ``reg_ack`` returns 0            acknowledge counts only while it is
+      or a mix of bits.                                 high. ``reg_rdata`` is registered at
+                                                        the edge that raises ``reg_ack``.
+R7    A management reset comes while a write  serious   The core copies the fields when it      ``+test=mgmt_reset``
+      waits for a slot. The next write                  takes a request and returns a busy
+      starts at once and takes the old                  level. A request whose level falls
+      acknowledge, and it is never carried              before it is carried out is dropped.
+      out.                                              After its reset the management side
+                                                        waits for busy to read low.
+R8    A two-beat frame followed by a          serious   Behind the input skid, frame starts     ``+test=frames``
+      one-beat frame ends two frames in                 and frame ends are kept at least two
+      consecutive cycles. After a MAC stall             cycles apart. The rewrite takes a
+      the skid releases one-beat frames back            first beat only with a verdict at the
+      to back, and the verdict of the second            head of the verdict FIFO.
+      comes after its first beat.
+R9    An RVT ICGx4 drives an SRAM clock pin   minor     Each SRAM clock pin is driven by an     clock slew report at every
+      of 25 fF with about 28 fF of wire, and            LVT gate of the ICGx8DC class, or by a  corner, all 21 SRAM clock
+      gives 106 ps of slew at SS, against               gate and a buffer, within about 20 um   pins
+      the 50 ps limit. An RVT ICGx8DC gives             of the pin.
+      55 ps and an LVT ICGx8DC 45 ps.
+R10   A derate on the SRAM cells replaces     minor     The SRAM cells are derated by 1.144     placement timing report
+      the global 1.092. A derate of 1.10                late and 0.90 early.                    through an SRAM read arc,
+      alone drops the aging term and times                                                      about 249 ps
+      the read arc at 218 x 1.10 = 240 ps in
+      place of 249 ps.
+R11   The plan placed macros along the north  minor     Pins stand in one segment per           floorplan check, macro
+      edge, where the register port has its             interface, the north segment at the     boxes against every pin
+      pins, and also kept every pin edge                northwest corner, and no macro stands   segment
+      free of macros.                                   in front of a segment.
+R12   The plan gave 570 ps to every stream    minor     The block specification, section 6.3,   placement timing report
+      input and 620 ps to every output.                 gives the time inside the block and     for each port group at SS
+      ``sch*_tready`` is an output on the               the structure of each port group.
+      400 ps side, and ``mac*_tready`` an
+      input with a large fan-out.
+C1    A policy write lands while a frame of   serious   The verdict compares the travelling     ``+test=policy_race``
+      that VF is in flight. The frame                   mode with the mode in the entry that
+      carries the old tag mode but reads the            it reads, and a mismatch is a tag and
+      new entry, and is rewritten with the              EtherType drop (block specification,
+      old mode and the new default tags.                sections 2.4 and 2.6).
+C2    The plan cleared the whole core-ready   serious   Only one flip-flop is cleared           ``+test=core_reset``,
+      synchronizer with ``core_rst_n``, so              asynchronously, ahead of an ordinary    ``+test=resets``
+      ready falls at any time inside the                two-stage synchronizer. The
+      management domain. Two flip-flops that            acknowledge crosses in three stages,
+      read it see the fall at different                 as many as the ready level.
+      edges, and an acknowledge is counted
+      while the request is also kept for
+      after the sweep.
+C3    The MAC stalls in the cycle after the   serious   The reservation is made at the output   ``+test=stall_reserve``
+      last beat of an inserting frame. The              of the input skid and counts only
+      bubble reserved for the carried bytes             unstalled lane cycles.
+      passes during the stall, and the next
+      frame leaves no cycle for them.
+C4    The plan did not say which arriving     serious   The mode table of the block             ``+test=frames``
+      tags each mode allows or which tag is             specification, section 2.3.
+      inserted. A VF in insert-one mode                 Transparent mode sends untagged,
+      could send a frame already tagged with            priority and C-tagged frames to the
+      another VID and reach a VLAN that is              VLAN check, the insert modes pass only
+      not its own.                                      untagged frames, and strip mode passes
+                                                        untagged and priority frames.
+====  ======================================  ========  ======================================  ==========================
+
+The last column names the run or report that covers each row. Whether each
+of them has run and passed is kept in a separate status list in the README.
