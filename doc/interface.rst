@@ -50,9 +50,9 @@ Port               Dir    Width   Clock        Budget     Function
 ``scan_out``       out    16      shift only              chain outputs
 =================  =====  ======  ===========  =========  ==========================================
 
-``sch*_tready`` and ``mac*_tvalid`` are low while ``core_rst_n`` is low and
-until the post-reset sweep ends (``mac*_tvalid`` only while the reset is
-low). ``reg_ack`` is low while ``mgmt_rst_n`` is low.
+``sch*_tready`` is low while ``core_rst_n`` is low and until the post-reset
+sweep ends, and ``mac*_tvalid`` is low while ``core_rst_n`` is low.
+``reg_ack`` is low while ``mgmt_rst_n`` is low.
 
 2 Register port protocol
 ========================

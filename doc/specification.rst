@@ -193,11 +193,17 @@ only:
 - a register-port bubble request holds beats back for two cycles.
 
 The output needs one more beat when the last input beat holds *b* bytes and
-the mode is insert one with *b* > 28, insert two with *b* > 24, or strip
-priority on a priority frame with *b* > 4. A strip frame emits nothing in
-its first beat's cycle, because each output beat takes 4 bytes of the next
-input beat. The reservation is made whatever the verdict, because it is
-decided before the verdict is known.
+the mode is insert one with *b* > 28, or insert two with *b* > 24. The
+reservation is made whatever the verdict, because it is decided before the
+verdict is known.
+
+A priority frame in strip mode never needs a reserved cycle. Each of its
+output beats takes 4 bytes of the next input beat, which the rewrite reads
+from the next holding stage. The input slice therefore releases a beat of
+such a frame only when the frame's next beat is also in the skid, or when the
+beat is the frame's last, and a register bubble waits for the end of such a
+frame. The beats of a strip frame are then always in consecutive holding
+stages.
 
 The lane issues one lookup per frame on its first beat. The holding stages
 advance together in every cycle that the MAC side has not stalled, so beats,
@@ -220,8 +226,9 @@ carries one beat a cycle. A one-beat frame is accepted at one frame every two
 cycles.
 
 Latency is counted from the clock edge that accepts a frame's first beat to
-the edge that presents its first output beat, with ``mac*_tready`` high. It
-is at most 13 cycles for every frame, and the table below gives the budget.
+the edge that presents its first output beat, with ``mac*_tready`` high and
+the frame's beats offered back to back. It is at most 13 cycles for every
+frame, and the table below gives the budget.
 
 =====================================  ========
 Step                                   Cycles
@@ -236,11 +243,14 @@ Verdict and rewrite control            1
 Verdict to lane                        1
 Rewrite, two stages                    2
 Output slice                           1
-Strip priority, first output beat      0 or 1
+Strip frame, waiting for its 2nd beat  0 or 1
+End spacing, a one-beat frame          0 or 1
 =====================================  ========
 
-The sum is at most 12 cycles. The last cycle of margin is kept for a
-repeater stage that placement may need.
+The sum is at most 12 cycles, because the last two rows never apply to one
+frame. A one-beat frame that arrives right after a frame end waits one cycle
+in the skid for the end spacing. The last cycle of
+margin is kept for a repeater stage that placement may need.
 
 2.9 Lookup engine
 -----------------
@@ -313,7 +323,8 @@ given in the interface specification. This section gives the structure.
 
 Only the register port crosses between clocks. The management side starts an
 access from its own request register, which it raises when ``reg_req`` is
-high and the returned acknowledge and busy levels are low. It copies the
+high, the returned acknowledge and busy levels are low and the core-ready
+level is high. It copies the
 address, write flag and data into its own registers, which are held while
 the request level is high. The request level crosses to the core through a
 two-stage synchronizer, and the fields cross as held, qualified data. The
@@ -387,15 +398,19 @@ scheduler must restart its frames with the block. The tables and counters
 are swept to zero after the release. A register access that was pending is
 kept raised by the management side and is carried out after the sweep. One
 that the core had already carried out before the reset is carried out again,
-because its acknowledge was lost. ``reg_ack`` never pulses while the core is
-in reset or sweeping.
+because its acknowledge was lost. An acknowledge that was already crossing
+when the reset began can still pulse ``reg_ack`` in the first three
+``mgmt_clk`` cycles after ``core_rst_n`` falls, with the correct read data of
+an access that the core completed before the reset. After those three cycles
+``reg_ack`` never pulses while the core is in reset or sweeping.
 
 4.4 A management reset alone
 ----------------------------
 
 Traffic, tables and counters are unaffected. A request that the core has
-not yet carried out is dropped, so an access happens whole or not at all. An
-access that the core has carried out completes without ``reg_ack``. After
+not yet taken is dropped, so an access happens whole or not at all. An
+access that the core has taken is carried out and completes without
+``reg_ack``. After
 the release the management side waits for busy to read low before it starts
 a request, so the first access can take a few cycles longer.
 

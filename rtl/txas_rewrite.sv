@@ -1,0 +1,296 @@
+// ----------------------------------------------------------------------
+// txas_rewrite.sv
+// Tag insert or strip, realignment and frame drop
+// ----------------------------------------------------------------------
+
+module txas_rewrite (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         stall,
+
+  // Beat from the holding pipeline
+  input  logic         in_valid,
+  input  logic         in_first,
+  input  logic         in_last,
+  input  logic [5:0]   in_count,
+  input  logic [15:0]  in_tuser,
+  input  logic [255:0] in_data,
+
+  // Verdict at the FIFO head
+  input  logic         verdict_valid,
+  input  logic [1:0]   verdict_kind,
+  input  logic [1:0]   verdict_op,
+  input  logic [15:0]  verdict_stci,
+  input  logic [15:0]  verdict_ctci,
+  output logic         verdict_pop,
+
+  // Rewritten beat
+  output logic         out_valid,
+  output logic [255:0] out_data,
+  output logic [31:0]  out_keep,
+  output logic         out_last,
+  output logic [15:0]  out_tuser,
+
+  // Counter update
+  output logic         cu_valid,
+  output logic [6:0]   cu_vf,
+  output logic [1:0]   cu_kind,
+  output logic [15:0]  cu_bytes
+);
+
+  // ------------------------------------------------------------------
+  // Encodings
+  // ------------------------------------------------------------------
+
+  localparam logic [1:0] KIND_PASS     = 2'd0;
+
+  localparam logic [1:0] OP_NONE       = 2'd0;
+  localparam logic [1:0] OP_INSERT_ONE = 2'd1;
+  localparam logic [1:0] OP_INSERT_TWO = 2'd2;
+  localparam logic [1:0] OP_STRIP      = 2'd3;
+
+  // ------------------------------------------------------------------
+  // Stage 1: beat and frame context
+  // ------------------------------------------------------------------
+
+  logic         beat_valid;
+  logic         beat_first;
+  logic         beat_last;
+  logic [5:0]   beat_count;
+  logic [255:0] beat_data;
+  logic [6:0]   beat_available;
+  logic         beat_overflow;
+
+  logic [1:0]   frame_kind;
+  logic [1:0]   frame_op;
+  logic [15:0]  frame_stci;
+  logic [15:0]  frame_ctci;
+  logic [15:0]  frame_tuser;
+  logic [13:0]  frame_length;
+
+  logic [1:0]   in_op;
+  logic [5:0]   in_growth;
+  logic [6:0]   in_available;
+
+  // Verdict taken with the first beat
+  assign verdict_pop = !stall && in_valid && in_first;
+
+  // Operation of the incoming beat
+  always_comb begin
+    if (!in_first) begin
+      in_op = frame_op;
+    end else if (verdict_kind == KIND_PASS) begin
+      in_op = verdict_op;
+    end else begin
+      in_op = OP_NONE;
+    end
+  end
+
+  // Bytes added ahead of the beat, so the output count is ready for stage 2
+  always_comb begin
+    case (in_op)
+      OP_INSERT_ONE: in_growth = 6'd4;
+      OP_INSERT_TWO: in_growth = 6'd8;
+      OP_STRIP:      in_growth = in_first ? 6'd0 : 6'd28;
+      default:       in_growth = 6'd0;
+    endcase
+  end
+
+  assign in_available = {1'b0, in_count} + {1'b0, in_growth};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+    end else if (!stall) begin
+      beat_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      beat_first     <= in_first;
+      beat_last      <= in_last;
+      beat_count     <= in_count;
+      beat_data      <= in_data;
+      beat_available <= in_available;
+      beat_overflow  <= in_available > 7'd32;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (verdict_pop) begin
+      frame_kind  <= verdict_kind;
+      frame_op    <= in_op;
+      frame_stci  <= verdict_stci;
+      frame_ctci  <= verdict_ctci;
+      frame_tuser <= in_tuser;
+    end
+  end
+
+  // Input length of the frame so far
+  always_ff @(posedge clk) begin
+    if (!stall && in_valid) begin
+      frame_length <= (in_first ? 14'd0 : frame_length) + {8'd0, in_count};
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Stage 2: shifter and carry
+  // ------------------------------------------------------------------
+
+  logic [223:0] carry_data;
+  logic         tail_pending;
+  logic [5:0]   tail_count;
+
+  logic         frame_pass;
+  logic         strip_first;
+  logic         emit_beat;
+  logic         emit_tail;
+  logic [5:0]   emit_count;
+  logic         emit_last;
+  logic [255:0] emit_data;
+  logic [223:0] carry_next;
+  logic [31:0]  emit_keep;
+  logic [31:0]  ctag;
+  logic [31:0]  stag;
+
+  assign frame_pass  = (frame_kind == KIND_PASS);
+  assign strip_first = beat_first && (frame_op == OP_STRIP);
+  assign emit_beat   = beat_valid && frame_pass && !strip_first;
+  assign emit_tail   = !beat_valid && tail_pending;
+
+  // Tags in wire order
+  assign ctag = {frame_ctci[7:0], frame_ctci[15:8], 8'h00, 8'h81};
+  assign stag = {frame_stci[7:0], frame_stci[15:8], 8'hA8, 8'h88};
+
+  // Output byte count and end of frame
+  always_comb begin
+    if (emit_tail) begin
+      emit_count = tail_count;
+      emit_last  = 1'b1;
+    end else if (beat_overflow) begin
+      emit_count = 6'd32;
+      emit_last  = 1'b0;
+    end else begin
+      emit_count = beat_available[5:0];
+      emit_last  = beat_last;
+    end
+  end
+
+  // Output byte select
+  always_comb begin
+    if (emit_tail) begin
+      emit_data = {32'd0, carry_data};
+    end else if (beat_first) begin
+      case (frame_op)
+        OP_INSERT_ONE: emit_data = {beat_data[223:96], ctag, beat_data[95:0]};
+        OP_INSERT_TWO: emit_data = {beat_data[191:96], ctag, stag, beat_data[95:0]};
+        default:       emit_data = beat_data;
+      endcase
+    end else begin
+      case (frame_op)
+        OP_INSERT_ONE: emit_data = {beat_data[223:0], carry_data[31:0]};
+        OP_INSERT_TWO: emit_data = {beat_data[191:0], carry_data[63:0]};
+        OP_STRIP:      emit_data = {beat_data[31:0], carry_data};
+        default:       emit_data = beat_data;
+      endcase
+    end
+  end
+
+  // Bytes carried into the next beat
+  always_comb begin
+    case (frame_op)
+      OP_INSERT_ONE: carry_next = {192'd0, beat_data[255:224]};
+      OP_INSERT_TWO: carry_next = {160'd0, beat_data[255:192]};
+      default:       carry_next = strip_first ? {beat_data[255:128], beat_data[95:0]} : beat_data[255:32];
+    endcase
+  end
+
+  always_comb begin
+    for (int index = 0; index < 32; index++) begin
+      emit_keep[index] = emit_count > 6'(index);
+    end
+  end
+
+  // Carry and reserved tail
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_pending <= 1'b0;
+    end else if (!stall) begin
+      tail_pending <= beat_valid && frame_pass && beat_last && (strip_first || beat_overflow);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && beat_valid && frame_pass && (frame_op != OP_NONE)) begin
+      carry_data <= carry_next;
+      tail_count <= strip_first ? beat_count - 6'd4 : 6'(beat_available - 7'd32);
+    end
+  end
+
+  // Output register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+    end else if (!stall) begin
+      out_valid <= emit_beat || emit_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall) begin
+      out_data  <= emit_data;
+      out_keep  <= emit_keep;
+      out_last  <= emit_last;
+      out_tuser <= frame_tuser;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Counter update at the last beat
+  // ------------------------------------------------------------------
+
+  logic [15:0] output_length;
+
+  always_comb begin
+    case (frame_op)
+      OP_INSERT_ONE: output_length = {2'd0, frame_length} + 16'd4;
+      OP_INSERT_TWO: output_length = {2'd0, frame_length} + 16'd8;
+      OP_STRIP:      output_length = {2'd0, frame_length} - 16'd4;
+      default:       output_length = {2'd0, frame_length};
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cu_valid <= 1'b0;
+    end else begin
+      cu_valid <= !stall && beat_valid && beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!stall && beat_valid && beat_last) begin
+      cu_vf    <= frame_tuser[6:0];
+      cu_kind  <= frame_kind;
+      cu_bytes <= frame_pass ? output_length : 16'd0;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // Assertions
+  // ------------------------------------------------------------------
+
+  // A first beat always finds its verdict waiting
+  a_verdict_ready : assert property (@(posedge clk) disable iff (!rst_n)
+    !verdict_pop || verdict_valid);
+
+  // The reserved cycle carries no beat
+  a_tail_reserved : assert property (@(posedge clk) disable iff (!rst_n)
+    stall || !tail_pending || !beat_valid);
+
+  // A strip frame is long enough to hold its tag
+  a_strip_length : assert property (@(posedge clk) disable iff (!rst_n)
+    stall || !beat_valid || !strip_first || beat_count >= 6'd18);
+
+endmodule
