@@ -23,7 +23,9 @@ module txas_reset_sync (
     end
   end
 
-  // Scan bypass: these two flops stay outside the chains
-  assign rst_out_n = scan_mode ? rst_in_n : sync;
+  // Scan bypass: these two flops stay outside the chains. Written as an OR
+  // so that synthesis keeps the raw reset off the functional path when
+  // scan_mode is 0; the reset clears sync at once, so it equals a mux.
+  assign rst_out_n = sync | (scan_mode & rst_in_n);
 
 endmodule

@@ -25,6 +25,19 @@ name = "shift"
 sdc  = ["constraints/balloch_txas_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Ports that the specification gives no budget
+# ----------------------------------------------------------------------
+
+# Clocks, resets and scan ports; the locked entries bind every stream and
+# register port first
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.35]
+output_ns = [0.0, 0.35]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 4
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
