@@ -1,0 +1,182 @@
+# ----------------------------------------------------------------------
+# setup.tcl
+# Views, design and constraints for every stage
+# ----------------------------------------------------------------------
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir      $platform_dir/lef
+set lib_dir      $platform_dir/lib/NLDM
+set build_dir    $::env(PD_DIR)
+
+set sram_masters {fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_128x64}
+
+# Supply at the slow corner, for the drop estimates
+set supply_voltage 0.63
+
+# Rows stop this far from every macro, and its SRAM grid with them
+set macro_halo 1.08
+
+# Scan twin of each plain flip-flop, same footprint height and polarity
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# ======================================================================
+# Slow corner views
+# ======================================================================
+
+# Standard cells first, since the first library sets the units (ps, fF)
+foreach flavour {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set found [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
+    if {[llength $found] != 1} {
+      error "expected one SS library for $group $flavour, found: $found"
+    }
+    read_liberty [lindex $found 0]
+  }
+}
+foreach master $sram_masters {
+  read_liberty $lib_dir/$master.lib
+}
+
+# ======================================================================
+# Design
+# ======================================================================
+
+if {[info exists ::env(STAGE_IN)]} {
+  read_db $::env(STAGE_IN)
+} else {
+  read_lef $lef_dir/asap7_tech_1x_201209.lef
+  foreach flavour {L R SL} {
+    read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach master $sram_masters {
+    read_lef $lef_dir/$master.lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design balloch_txas
+}
+
+# ======================================================================
+# Constraints
+# ======================================================================
+
+# A query that matches nothing stops the stage, because the timer only
+# warns and the constraint would silently cover nothing
+foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
+  if {[info commands unmatched_$command] eq ""} {
+    rename $command unmatched_$command
+    proc $command {args} [string map [list COMMAND $command] {
+      set found [unmatched_COMMAND {*}$args]
+      if {$found eq "" && "-quiet" ni $args} {
+        error "COMMAND $args matches nothing"
+      }
+      return $found
+    }]
+  }
+}
+
+source constraints/balloch_txas_func.sdc
+
+# ======================================================================
+# Wire estimates and layers
+# ======================================================================
+
+source $platform_dir/setRC.tcl
+
+# The platform gives M8 and M9 no resistance, which stops IR analysis;
+# these are the extraction rules' values
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# The platform's clock wire estimate is far above the trunk layers
+set_wire_rc -clock -layer M5
+
+# Signals stay on M1 to M7, since M8 and M9 carry power. The floorplan
+# sets them once its tracks exist.
+set signal_layers M2-M7
+set clock_layers  M4-M7
+if {[llength [[ord::get_db_block] getTrackGrids]]} {
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Synthesis bars the same cells; the scan flops may still be resized
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*}
+
+# ======================================================================
+# Stage helpers
+# ======================================================================
+
+# Constraint gaps (unconstrained endpoints, unclocked registers, loops)
+# end the stage, since the timer reports them only as warnings. The
+# resets are bounded by set_max_delay and have no input delay.
+proc check_constraints {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
+    -loops -generated_clocks > $report
+  if {[file size $report] > 0} {
+    error "constraint gaps, see $report"
+  }
+}
+
+# Every supply pin on its net, and both nets whole
+proc check_supplies {} {
+  global_connect
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins unconnected, first [lindex $open 0]"
+  }
+}
+
+# Every macro fixed inside the L core, none overlapping another
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set core  [$block getCoreArea]
+  set margin [expr {[$core xMin] - [$die xMin]}]
+  foreach point [[$block getDieAreaPolygon] getPoints] {
+    lassign $point x y
+    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
+      set notch_x [expr {$x - $margin}]
+      set notch_y [expr {$y - $margin}]
+    }
+  }
+  set macros [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set inst
+  }]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+      error "[$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+        || ([$box xMax] > $notch_x && [$box yMax] > $notch_y)} {
+      error "[$inst getName] lies outside the core"
+    }
+    foreach other $macros {
+      set next [$other getBBox]
+      if {$other ne $inst
+          && [$box xMin] < [$next xMax] && [$next xMin] < [$box xMax]
+          && [$box yMin] < [$next yMax] && [$next yMin] < [$box yMax]} {
+        error "[$inst getName] overlaps [$other getName]"
+      }
+    }
+  }
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db  $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
