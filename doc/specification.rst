@@ -199,11 +199,11 @@ verdict is known.
 
 A priority frame in strip mode never needs a reserved cycle. Each of its
 output beats takes 4 bytes of the next input beat, which the rewrite reads
-from the next holding stage. The input slice therefore releases a beat of
-such a frame only when the frame's next beat is also in the skid, or when the
-beat is the frame's last, and a register bubble waits for the end of such a
-frame. The beats of a strip frame are then always in consecutive holding
-stages.
+from the holding stage behind it, so output beat *k* leaves in input beat
+*k*'s cycle. When that stage holds no beat, because the scheduler paused
+inside the frame or a register bubble fell inside it, the rewrite keeps the
+beat in its first stage and drops the empty cycle behind it. A last input
+beat of 4 bytes or fewer leaves inside the previous output beat.
 
 The lane issues one lookup per frame on its first beat. The holding stages
 advance together in every cycle that the MAC side has not stalled, so beats,
@@ -243,12 +243,10 @@ Verdict and rewrite control            1
 Verdict to lane                        1
 Rewrite, two stages                    2
 Output slice                           1
-Strip frame, waiting for its 2nd beat  0 or 1
 End spacing, a one-beat frame          0 or 1
 =====================================  ========
 
-The sum is at most 12 cycles, because the last two rows never apply to one
-frame. A one-beat frame that arrives right after a frame end waits one cycle
+The sum is at most 12 cycles. A one-beat frame that arrives right after a frame end waits one cycle
 in the skid for the end spacing. The last cycle of
 margin is kept for a repeater stage that placement may need.
 

@@ -60,6 +60,9 @@ module txas_rewrite (
   logic [255:0] beat_data;
   logic [6:0]   beat_available;
   logic         beat_overflow;
+  logic         beat_strip;
+  logic         beat_strip_more;
+  logic         beat_silent;
 
   logic [1:0]   frame_kind;
   logic [1:0]   frame_op;
@@ -71,6 +74,9 @@ module txas_rewrite (
   logic [1:0]   in_op;
   logic [5:0]   in_growth;
   logic [6:0]   in_available;
+  logic         in_strip;
+  logic         lookahead_wait;
+  logic         beat_load;
 
   // Verdict taken with the first beat
   assign verdict_pop = !stall && in_valid && in_first;
@@ -91,29 +97,37 @@ module txas_rewrite (
     case (in_op)
       OP_INSERT_ONE: in_growth = 6'd4;
       OP_INSERT_TWO: in_growth = 6'd8;
-      OP_STRIP:      in_growth = in_first ? 6'd0 : 6'd28;
       default:       in_growth = 6'd0;
     endcase
   end
 
   assign in_available = {1'b0, in_count} + {1'b0, in_growth};
+  assign in_strip     = (in_op == OP_STRIP);
+
+  // A strip beat other than the last needs the next beat in the lookahead stage.
+  // Where the scheduler left a gap, the beat stays here and the empty cycle behind it is dropped.
+  assign lookahead_wait = beat_valid && beat_strip_more && !in_valid;
+  assign beat_load      = !stall && !lookahead_wait;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
-    end else if (!stall) begin
+    end else if (beat_load) begin
       beat_valid <= in_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall) begin
-      beat_first     <= in_first;
-      beat_last      <= in_last;
-      beat_count     <= in_count;
-      beat_data      <= in_data;
-      beat_available <= in_available;
-      beat_overflow  <= in_available > 7'd32;
+    if (beat_load) begin
+      beat_first      <= in_first;
+      beat_last       <= in_last;
+      beat_count      <= in_count;
+      beat_data       <= in_data;
+      beat_available  <= in_available;
+      beat_overflow   <= in_available > 7'd32;
+      beat_strip      <= in_strip;
+      beat_strip_more <= in_strip && !in_last;
+      beat_silent     <= in_strip && in_last && !in_first && (in_count <= 6'd4);
     end
   end
 
@@ -138,26 +152,29 @@ module txas_rewrite (
   // Stage 2: shifter and carry
   // ------------------------------------------------------------------
 
-  logic [223:0] carry_data;
+  logic [63:0]  carry_data;
   logic         tail_pending;
   logic [5:0]   tail_count;
 
   logic         frame_pass;
-  logic         strip_first;
+  logic         lookahead_end;
   logic         emit_beat;
   logic         emit_tail;
   logic [5:0]   emit_count;
   logic         emit_last;
   logic [255:0] emit_data;
-  logic [223:0] carry_next;
+  logic [223:0] strip_data;
+  logic [63:0]  carry_next;
   logic [31:0]  emit_keep;
   logic [31:0]  ctag;
   logic [31:0]  stag;
 
-  assign frame_pass  = (frame_kind == KIND_PASS);
-  assign strip_first = beat_first && (frame_op == OP_STRIP);
-  assign emit_beat   = beat_valid && frame_pass && !strip_first;
-  assign emit_tail   = !beat_valid && tail_pending;
+  assign frame_pass = (frame_kind == KIND_PASS);
+  assign emit_beat  = beat_valid && frame_pass && !lookahead_wait && !beat_silent;
+  assign emit_tail  = !beat_valid && tail_pending;
+
+  // Strip beat whose next beat is the frame's last and fits in its top 4 bytes
+  assign lookahead_end = beat_strip_more && in_last && (in_count <= 6'd4);
 
   // Tags in wire order
   assign ctag = {frame_ctci[7:0], frame_ctci[15:8], 8'h00, 8'h81};
@@ -168,6 +185,12 @@ module txas_rewrite (
     if (emit_tail) begin
       emit_count = tail_count;
       emit_last  = 1'b1;
+    end else if (lookahead_end) begin
+      emit_count = 6'd28 + in_count;
+      emit_last  = 1'b1;
+    end else if (beat_strip && beat_last) begin
+      emit_count = beat_count - 6'd4;
+      emit_last  = 1'b1;
     end else if (beat_overflow) begin
       emit_count = 6'd32;
       emit_last  = 1'b0;
@@ -177,21 +200,26 @@ module txas_rewrite (
     end
   end
 
+  // Strip output, bytes 0 to 27 from this beat
+  assign strip_data = beat_first ? {beat_data[255:128], beat_data[95:0]} : beat_data[255:32];
+
   // Output byte select
+  // A strip beat takes only its top 4 bytes from the lookahead stage, which keeps that path shallow.
   always_comb begin
     if (emit_tail) begin
-      emit_data = {32'd0, carry_data};
+      emit_data = {192'd0, carry_data};
     end else if (beat_first) begin
       case (frame_op)
         OP_INSERT_ONE: emit_data = {beat_data[223:96], ctag, beat_data[95:0]};
         OP_INSERT_TWO: emit_data = {beat_data[191:96], ctag, stag, beat_data[95:0]};
+        OP_STRIP:      emit_data = {in_data[31:0], strip_data};
         default:       emit_data = beat_data;
       endcase
     end else begin
       case (frame_op)
         OP_INSERT_ONE: emit_data = {beat_data[223:0], carry_data[31:0]};
-        OP_INSERT_TWO: emit_data = {beat_data[191:0], carry_data[63:0]};
-        OP_STRIP:      emit_data = {beat_data[31:0], carry_data};
+        OP_INSERT_TWO: emit_data = {beat_data[191:0], carry_data};
+        OP_STRIP:      emit_data = {in_data[31:0], strip_data};
         default:       emit_data = beat_data;
       endcase
     end
@@ -200,9 +228,8 @@ module txas_rewrite (
   // Bytes carried into the next beat
   always_comb begin
     case (frame_op)
-      OP_INSERT_ONE: carry_next = {192'd0, beat_data[255:224]};
-      OP_INSERT_TWO: carry_next = {160'd0, beat_data[255:192]};
-      default:       carry_next = strip_first ? {beat_data[255:128], beat_data[95:0]} : beat_data[255:32];
+      OP_INSERT_ONE: carry_next = {32'd0, beat_data[255:224]};
+      default:       carry_next = beat_data[255:192];
     endcase
   end
 
@@ -217,14 +244,14 @@ module txas_rewrite (
     if (!rst_n) begin
       tail_pending <= 1'b0;
     end else if (!stall) begin
-      tail_pending <= beat_valid && frame_pass && beat_last && (strip_first || beat_overflow);
+      tail_pending <= beat_valid && frame_pass && beat_last && beat_overflow;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!stall && beat_valid && frame_pass && (frame_op != OP_NONE)) begin
+    if (!stall && beat_valid && frame_pass && ((frame_op == OP_INSERT_ONE) || (frame_op == OP_INSERT_TWO))) begin
       carry_data <= carry_next;
-      tail_count <= strip_first ? beat_count - 6'd4 : 6'(beat_available - 7'd32);
+      tail_count <= 6'(beat_available - 7'd32);
     end
   end
 
@@ -291,6 +318,10 @@ module txas_rewrite (
 
   // A strip frame is long enough to hold its tag
   a_strip_length : assert property (@(posedge clk) disable iff (!rst_n)
-    stall || !beat_valid || !strip_first || beat_count >= 6'd18);
+    stall || !beat_valid || !beat_strip || !beat_first || beat_count >= 6'd18);
+
+  // The lookahead stage holds the same frame's next beat
+  a_lookahead_frame : assert property (@(posedge clk) disable iff (!rst_n)
+    stall || !beat_valid || !beat_strip_more || !in_valid || !in_first);
 
 endmodule

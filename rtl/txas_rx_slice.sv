@@ -35,7 +35,6 @@ module txas_rx_slice (
 
   localparam logic [1:0] MODE_INSERT_ONE = 2'd1;
   localparam logic [1:0] MODE_INSERT_TWO = 2'd2;
-  localparam logic [1:0] MODE_STRIP      = 2'd3;
 
   // Byte count of a contiguous tkeep
   function automatic logic [5:0] keep_count(input logic [31:0] keep);
@@ -50,15 +49,15 @@ module txas_rx_slice (
     return count;
   endfunction
 
-  // Last beat whose output spills into one more beat, from the byte count flags above 28, 24 and 4
-  function automatic logic extra_beat(input logic [1:0] mode, input logic is_priority, input logic [2:0] above);
-    return ((mode == MODE_INSERT_ONE) && above[2])
-        || ((mode == MODE_INSERT_TWO) && above[1])
-        || ((mode == MODE_STRIP) && is_priority && above[0]);
+  // Last beat whose output spills into one more beat, from the byte count flags above 28 and 24.
+  // A strip frame never spills, because the rewrite takes its bytes from the next beat.
+  function automatic logic extra_beat(input logic [1:0] mode, input logic [1:0] above);
+    return ((mode == MODE_INSERT_ONE) && above[1])
+        || ((mode == MODE_INSERT_TWO) && above[0]);
   endfunction
 
-  function automatic logic [2:0] count_above(input logic [5:0] count);
-    return {count > 6'd28, count > 6'd24, count > 6'd4};
+  function automatic logic [1:0] count_above(input logic [5:0] count);
+    return {count > 6'd28, count > 6'd24};
   endfunction
 
   // ------------------------------------------------------------------
@@ -98,29 +97,16 @@ module txas_rx_slice (
   logic        reserve;
   logic [1:0]  bubble_count;
   logic [1:0]  frame_mode;
-  logic        frame_priority;
 
-  logic [15:0] outer_tpid;
-  logic [11:0] outer_vid;
-  logic [15:0] inner_tpid;
-  logic        inner_tag;
-  logic        first_priority;
   logic [1:0]  head_mode;
   logic        head_extra;
   logic        hold_back;
-
-  // Priority tag as the parser classifies it; only frames of two beats and more use it, so none is a runt
-  assign outer_tpid     = {head_data[103:96], head_data[111:104]};
-  assign outer_vid      = {head_data[115:112], head_data[127:120]};
-  assign inner_tpid     = {head_data[135:128], head_data[143:136]};
-  assign inner_tag      = (inner_tpid == 16'h8100) || (inner_tpid == 16'h88A8);
-  assign first_priority = (outer_tpid == 16'h8100) && (outer_vid == 12'd0) && !inner_tag;
 
   // Mode read when the first beat leaves
   assign head_mode  = head_first ? mode_table[{head_tuser[6:0], 1'b0} +: 2] : frame_mode;
 
   // A one-beat frame gets its empty cycle from the start spacing, so only later beats reserve
-  assign head_extra = head_last && !head_first && extra_beat(frame_mode, frame_priority, count_above(head_count));
+  assign head_extra = head_last && !head_first && extra_beat(frame_mode, count_above(head_count));
 
   assign hold_back = reserve
                   || (bubble_count != 2'd0)
@@ -143,7 +129,6 @@ module txas_rx_slice (
   logic       reserve_next;
   logic [1:0] bubble_next;
   logic [1:0] frame_mode_next;
-  logic       frame_priority_next;
 
   always_comb begin
     start_next   = start_previous;
@@ -162,11 +147,9 @@ module txas_rx_slice (
       bubble_next = bubble_count - 2'd1;
     end
 
-    frame_mode_next     = frame_mode;
-    frame_priority_next = frame_priority;
+    frame_mode_next = frame_mode;
     if (pop && head_first) begin
-      frame_mode_next     = head_mode;
-      frame_priority_next = first_priority;
+      frame_mode_next = head_mode;
     end
   end
 
@@ -177,14 +160,12 @@ module txas_rx_slice (
       reserve        <= 1'b0;
       bubble_count   <= 2'd0;
       frame_mode     <= 2'd0;
-      frame_priority <= 1'b0;
     end else begin
       start_previous <= start_next;
       end_previous   <= end_next;
       reserve        <= reserve_next;
       bubble_count   <= bubble_next;
       frame_mode     <= frame_mode_next;
-      frame_priority <= frame_priority_next;
     end
   end
 
@@ -199,7 +180,7 @@ module txas_rx_slice (
   logic       tail_valid_next;
   logic       next_first;
   logic       next_last;
-  logic [2:0] next_above;
+  logic [1:0] next_above;
 
   // Entry at the head once the pop is done
   assign kept_valid = pop ? tail_valid : head_valid;
@@ -260,7 +241,7 @@ module txas_rx_slice (
   // The head for the next cycle comes from the skid or the pins
   assign next_first = kept_valid ? (pop ? tail_first : head_first) : in_first;
   assign next_last  = kept_valid ? (pop ? tail_last  : head_last)  : s_tlast;
-  assign next_above = kept_valid ? count_above(pop ? tail_count : head_count) : {s_tkeep[28], s_tkeep[24], s_tkeep[4]};
+  assign next_above = kept_valid ? count_above(pop ? tail_count : head_count) : {s_tkeep[28], s_tkeep[24]};
 
   logic [1:0] occupancy_next;
   logic       next_hold_back;
@@ -279,8 +260,8 @@ module txas_rx_slice (
                        || (next_first && start_next);
 
   // Spill of the next head, under the frame it belongs to
-  assign next_spill_frame = extra_beat(frame_mode, frame_priority, next_above);
-  assign next_spill_head  = extra_beat(head_mode, first_priority, next_above);
+  assign next_spill_frame = extra_beat(frame_mode, next_above);
+  assign next_spill_head  = extra_beat(head_mode, next_above);
   assign next_spill       = (pop && head_first) ? next_spill_head : next_spill_frame;
 
   // Accept another beat only where it will leave at once, so the skid adds no latency
