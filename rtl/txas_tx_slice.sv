@@ -40,7 +40,8 @@ module txas_tx_slice (
   // m_tready reaches these enables directly, so a refused beat is held at the same edge
   assign output_free = !m_tvalid || m_tready;
 
-  // Output register
+  // Output register; tlast is loaded only with a beat, so that it is
+  // never unknown after reset while the lane behind is still empty
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       m_tvalid <= 1'b0;
@@ -49,7 +50,7 @@ module txas_tx_slice (
     end else if (output_free) begin
       m_tvalid <= skid_valid || take;
       m_tkeep  <= skid_valid ? skid_keep : in_keep;
-      m_tlast  <= skid_valid ? skid_last : in_last;
+      m_tlast  <= skid_valid ? skid_last : (in_valid && in_last);
     end
   end
 
