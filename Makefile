@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 include tools/tools.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := place
 SHELL := /bin/bash
@@ -30,17 +31,25 @@ INPUTS_3_scan      := $(PD_DIR)/2_pdn.odb $(STAGE_SETUP) flow/scan_swap.tcl
 INPUTS_5_place     := $(PD_DIR)/3_scan.odb $(STAGE_SETUP) \
                       $(PD_DIR)/VDD.vsrc $(PD_DIR)/VSS.vsrc \
                       flow/place.tcl flow/scan_stitch.tcl
+INPUTS_6_cts       := $(PD_DIR)/5_place.odb $(STAGE_SETUP) \
+                      flow/cts.tcl flow/reports.tcl
+INPUTS_7_grt       := $(PD_DIR)/6_cts.odb $(STAGE_SETUP) \
+                      flow/route.tcl flow/reports.tcl
+INPUTS_8_route     := $(PD_DIR)/7_grt.odb $(STAGE_SETUP) flow/route.tcl
+INPUTS_9_final     := $(PD_DIR)/8_route.odb $(STAGE_SETUP) \
+                      flow/final.tcl flow/reports.tcl
 
 $(PD_DIR)/%.key: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(PD_DIR)/reports $(PD_DIR)/logs
 	@sha256sum $(INPUTS_$*) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# Stage script, database read (none for the first), database written
+# Stage script, database read (none for the first), database written,
+# further environment
 define run_stage
 	@test -n "$(PNR)" || { echo "tools/tools.mk names no router (PNR)"; exit 1; }
 	@echo "stage $(3)"
-	@PD_DIR=$(PD_DIR) NETLIST=$(SYNTH_NETLIST) $(if $(2),STAGE_IN=$(2)) \
+	@PD_DIR=$(PD_DIR) NETLIST=$(SYNTH_NETLIST) $(if $(2),STAGE_IN=$(2)) $(4) \
 	  $(PNR) -threads $(THREADS) -exit $(1) > $(PD_DIR)/logs/$(3).log 2>&1 \
 	  || { tail -30 $(PD_DIR)/logs/$(3).log; exit 1; }
 endef
@@ -74,6 +83,62 @@ $(PD_DIR)/5_place.odb: $(PD_DIR)/5_place.key
 
 place: $(PD_DIR)/5_place.odb $(PD_DIR)/place.png
 	@cat $(PD_DIR)/reports/place_summary.txt
+
+# ======================================================================
+# Clock tree, routing, final layout
+# ======================================================================
+
+.PHONY: cts grt route final
+
+KLAYOUT     ?= klayout
+SRAM_VIEWS  := fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_128x64
+
+cts: $(PD_DIR)/6_cts.odb
+	@cat $(PD_DIR)/reports/cts_summary.txt
+
+grt: $(PD_DIR)/7_grt.odb $(PD_DIR)/grt_congestion.png
+	@cat $(PD_DIR)/reports/grt_summary.txt
+
+route: $(PD_DIR)/8_route.odb
+
+final: $(PD_DIR)/final.gds $(PD_DIR)/final.png $(PD_DIR)/grt_congestion.png
+	@cat $(PD_DIR)/reports/final_summary.txt
+
+$(PD_DIR)/6_cts.odb: $(PD_DIR)/6_cts.key
+	$(call run_stage,flow/cts.tcl,$(PD_DIR)/5_place.odb,6_cts)
+
+$(PD_DIR)/7_grt.odb: $(PD_DIR)/7_grt.key
+	$(call run_stage,flow/route.tcl,$(PD_DIR)/6_cts.odb,7_grt,ROUTE_STEP=global)
+
+$(PD_DIR)/8_route.odb: $(PD_DIR)/8_route.key
+	$(call run_stage,flow/route.tcl,$(PD_DIR)/7_grt.odb,8_route,ROUTE_STEP=detailed)
+	@grep -E "^Violations left|violations are left|Number of violations" $(PD_DIR)/logs/8_route.log | tail -2
+
+$(PD_DIR)/9_final.odb: $(PD_DIR)/9_final.key
+	$(call run_stage,flow/final.tcl,$(PD_DIR)/8_route.odb,9_final)
+
+# The names that the sign-off configuration reads
+$(PD_DIR)/final.def $(PD_DIR)/final.v: $(PD_DIR)/9_final.odb ;
+
+$(PD_DIR)/final.gds: $(PD_DIR)/final.def flow/stream.py
+	@$(KLAYOUT) -zz -r flow/stream.py -rd platform=$(ASAP7_DIR) \
+	  -rd def_file=$(PD_DIR)/final.def -rd gds_file=$@ -rd top=balloch_txas \
+	  -rd black_boxes="$(SRAM_VIEWS)" > $(PD_DIR)/logs/stream.log 2>&1 \
+	  || { tail -20 $(PD_DIR)/logs/stream.log; exit 1; }
+	@tail -1 $(PD_DIR)/logs/stream.log
+
+$(PD_DIR)/final.png: $(PD_DIR)/final.def flow/picture.tcl
+	@PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture.tcl \
+	  > $(PD_DIR)/logs/final_picture.log 2>&1 || { tail -20 $(PD_DIR)/logs/final_picture.log; exit 1; }
+	@test -s $@
+
+# The heat map exists only in the GUI, which runs here without a screen
+$(PD_DIR)/grt_congestion.png: $(PD_DIR)/7_grt.odb flow/congestion.tcl
+	@PICTURE_DEF=$(abspath $(PD_DIR)/7_grt.def) PICTURE=$(abspath $@) \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -gui -threads $(THREADS) flow/congestion.tcl \
+	  > $(PD_DIR)/logs/grt_congestion.log 2>&1 || { tail -20 $(PD_DIR)/logs/grt_congestion.log; exit 1; }
+	@test -s $@
 
 # The router draws no picture, so OpenROAD draws it from the DEF
 $(PD_DIR)/place.png: $(PD_DIR)/5_place.odb flow/picture.tcl
