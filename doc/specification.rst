@@ -237,8 +237,8 @@ Input slice                            1
 Parse                                  1
 Hash and EtherType class match         1
 Wait for the lane's lookup slot        0 or 1
-SRAM read, data registered             1
-Way compare, VLAN compare, policy      1
+SRAM read and way compare, hit bits    1
+Way OR, policy decode, tag and class   1
 Verdict and rewrite control            1
 Verdict to lane                        1
 Rewrite, two stages                    2

@@ -92,6 +92,8 @@ module txas_lookup #(
   localparam logic [1:0] TABLE_POLICY     = 2'd2;
 
   localparam int         VLAN_WAYS        = 4;
+  localparam int         MAC_PAIRS        = (MAC_WAYS + 1) / 2;
+  localparam int         VLAN_PAIRS       = VLAN_WAYS / 2;
 
   typedef struct packed {
     logic [47:0] sa;
@@ -101,6 +103,13 @@ module txas_lookup #(
     logic [1:0]  mode;
     logic [15:0] class_match;
   } request_t;
+
+  // Request fields used after the compare
+  typedef struct packed {
+    logic [2:0]  form;
+    logic [1:0]  mode;
+    logic [15:0] class_match;
+  } frame_t;
 
   function automatic logic [7:0] mac_hash(input logic [47:0] sa, input logic [7:0] gvf);
     mac_hash = sa[47:40] ^ sa[39:32] ^ sa[31:24] ^ sa[23:16] ^ sa[15:8] ^ sa[7:0] ^ gvf;
@@ -413,12 +422,21 @@ module txas_lookup #(
   );
 
   // ----------------------------------------------------------------------
-  // Read data registered
+  // Way compare in the read cycle
   // ----------------------------------------------------------------------
 
   logic          fetch_valid;
   logic          fetch_lane;
-  request_t      fetch_request;
+  frame_t        fetch_frame;
+
+  // Ways 2k and 2k+1 stand as a facing pair with their pins on one
+  // channel. Each pair has its own copy of the comparand, so that the
+  // compare sits beside its macros, and synthesis must keep the equal
+  // copies apart.
+  logic [MAC_PAIRS-1:0][47:0]   fetch_mac_sa;
+  logic [MAC_PAIRS-1:0][7:0]    fetch_mac_gvf;
+  logic [VLAN_PAIRS-1:0][11:0]  fetch_vlan_vid;
+  logic [VLAN_PAIRS-1:0][7:0]   fetch_vlan_gvf;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -430,19 +448,51 @@ module txas_lookup #(
 
   always_ff @(posedge clk) begin
     if (access_lookup) begin
-      fetch_lane    <= access_lane;
-      fetch_request <= access_request;
+      fetch_lane              <= access_lane;
+      fetch_frame.form        <= access_request.form;
+      fetch_frame.mode        <= access_request.mode;
+      fetch_frame.class_match <= access_request.class_match;
     end
   end
 
-  // Read data is captured only after a lookup read, because the macro
-  // output is unusable after an idle or write cycle.
-  logic          entry_valid;
-  logic          entry_lane;
-  request_t      entry_request;
-  logic [56:0]   entry_mac  [MAC_WAYS];
-  logic [20:0]   entry_vlan [VLAN_WAYS];
-  logic [49:0]   entry_policy;
+  // The copies load in every cycle, so no load enable runs along the row.
+  // Only the read cycle after a lookup uses them.
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < MAC_PAIRS; pair++) begin
+      fetch_mac_sa[pair]  <= access_request.sa;
+      fetch_mac_gvf[pair] <= access_request.gvf;
+    end
+    for (int pair = 0; pair < VLAN_PAIRS; pair++) begin
+      fetch_vlan_vid[pair] <= access_request.vid;
+      fetch_vlan_gvf[pair] <= access_request.gvf;
+    end
+  end
+
+  // Entry against comparand
+  logic [MAC_WAYS-1:0]   read_mac_hit;
+  logic [VLAN_WAYS-1:0]  read_vlan_hit;
+
+  always_comb begin
+    for (int way = 0; way < MAC_WAYS; way++) begin
+      read_mac_hit[way] = mac_rdata[way][56]
+                       && mac_rdata[way][55:48] == fetch_mac_gvf[way / 2]
+                       && mac_rdata[way][47:0]  == fetch_mac_sa[way / 2];
+    end
+    for (int way = 0; way < VLAN_WAYS; way++) begin
+      read_vlan_hit[way] = vlan_rdata[way][20]
+                        && vlan_rdata[way][19:12] == fetch_vlan_gvf[way / 2]
+                        && vlan_rdata[way][11:0]  == fetch_vlan_vid[way / 2];
+    end
+  end
+
+  // Hits and policy are captured only after a lookup read, because the
+  // macro output is unusable after an idle or write cycle.
+  logic                  entry_valid;
+  logic                  entry_lane;
+  frame_t                entry_frame;
+  logic [MAC_WAYS-1:0]   entry_mac_hit;
+  logic [VLAN_WAYS-1:0]  entry_vlan_hit;
+  logic [49:0]           entry_policy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -454,37 +504,17 @@ module txas_lookup #(
 
   always_ff @(posedge clk) begin
     if (fetch_valid) begin
-      entry_lane    <= fetch_lane;
-      entry_request <= fetch_request;
-      for (int way = 0; way < MAC_WAYS; way++) begin
-        entry_mac[way] <= mac_rdata[way][56:0];
-      end
-      for (int way = 0; way < VLAN_WAYS; way++) begin
-        entry_vlan[way] <= vlan_rdata[way][20:0];
-      end
-      entry_policy  <= policy_rdata[49:0];
+      entry_lane     <= fetch_lane;
+      entry_frame    <= fetch_frame;
+      entry_mac_hit  <= read_mac_hit;
+      entry_vlan_hit <= read_vlan_hit;
+      entry_policy   <= policy_rdata[49:0];
     end
   end
 
   // ----------------------------------------------------------------------
-  // Way compare and policy decode
+  // Way OR and policy decode
   // ----------------------------------------------------------------------
-
-  logic [MAC_WAYS-1:0]   mac_hit;
-  logic [VLAN_WAYS-1:0]  vlan_hit;
-
-  always_comb begin
-    for (int way = 0; way < MAC_WAYS; way++) begin
-      mac_hit[way] = entry_mac[way][56]
-                  && entry_mac[way][55:48] == entry_request.gvf
-                  && entry_mac[way][47:0]  == entry_request.sa;
-    end
-    for (int way = 0; way < VLAN_WAYS; way++) begin
-      vlan_hit[way] = entry_vlan[way][20]
-                   && entry_vlan[way][19:12] == entry_request.gvf
-                   && entry_vlan[way][11:0]  == entry_request.vid;
-    end
-  end
 
   logic          check_valid;
   logic          check_lane;
@@ -508,12 +538,12 @@ module txas_lookup #(
   always_ff @(posedge clk) begin
     if (entry_valid) begin
       check_lane       <= entry_lane;
-      check_form       <= entry_request.form;
-      check_mode       <= entry_request.mode;
-      check_spoof_pass <= |mac_hit;
-      check_vlan_pass  <= |vlan_hit;
-      check_mode_match <= entry_request.mode == entry_policy[49:48];
-      check_class_pass <= |(entry_request.class_match & entry_policy[47:32]);
+      check_form       <= entry_frame.form;
+      check_mode       <= entry_frame.mode;
+      check_spoof_pass <= |entry_mac_hit;
+      check_vlan_pass  <= |entry_vlan_hit;
+      check_mode_match <= entry_frame.mode == entry_policy[49:48];
+      check_class_pass <= |(entry_frame.class_match & entry_policy[47:32]);
       check_stci       <= entry_policy[15:0];
       check_ctci       <= entry_policy[31:16];
     end
@@ -599,6 +629,10 @@ module txas_lookup #(
   // ----------------------------------------------------------------------
 
   a_mac_ways : assert property (@(posedge clk) MAC_WAYS >= 4 && MAC_WAYS <= 8);
+
+  // Hits load only after a cycle that read every table
+  a_fetch_after_read : assert property (@(posedge clk) disable iff (!rst_n)
+    !fetch_valid || $past(&mac_ce && !(|mac_we) && &vlan_ce && !(|vlan_we) && policy_ce && !policy_we));
 
   // A waiting request leaves before its lane can send another
   a_wait_free : assert property (@(posedge clk) disable iff (!rst_n)
