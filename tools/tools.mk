@@ -87,7 +87,9 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_DIR     := $(realpath build)/syn/eqcheck
 EQ_WALL_S  ?= 3600
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+equivalence: eqcheck
+
 eqcheck: $(EQ_NETLIST) $(SYNTH_NETLIST) tools/eqcheck.yaml
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
