@@ -176,6 +176,31 @@ check-floorplan-cases: $(PD_DIR)/5_place.odb
 	done
 
 # ======================================================================
+# Continuous integration
+# ======================================================================
+
+CI_DIR := build/ci
+
+.PHONY: ci ci-signoff ci-equivalence ci-early
+
+# The README's test command: function checks, the flow through placement,
+# the placed netlist against the RTL, the early sign-off on the placed
+# layout, the floorplan and scan check and the four-state run
+ci: ci-signoff place ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate
+
+ci-signoff:
+	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
+
+ci-equivalence: $(PD_DIR)/5_place.odb
+	$(MAKE) --no-print-directory check-netlist CHECK_DB=$(PD_DIR)/5_place.odb
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/checks/netlist/5_place.v
+
+ci-early: $(PD_DIR)/5_place.odb
+	signoff run signoff/balloch_txas.toml --early $(PD_DIR)/5_place.def --out $(CI_DIR)/early
+
+CI_CHECKS ?= lock,design,bench
+
+# ======================================================================
 # Housekeeping
 # ======================================================================
 

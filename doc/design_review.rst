@@ -15,8 +15,10 @@ each of them. The area, macro fit, pin counts, lane crossover, SRAM read and
 counter-add timing, lookup slot rates and verdict FIFO depth were recomputed
 and held.
 
-The findings are given below. Rows R1 to R12 are those of the review, and
-rows C1 to C4 were found by a second reading of the plan.
+The findings are given below. Rows R1 to R12 are those of the review, rows
+C1 to C4 were found by a second reading of the plan, and rows L1 to L5 by
+later tests and runs, each of which changed the design or the
+specification.
 
 ====  ======================================  ========  ======================================  ==========================
 #     Failing case                            Severity  Fix                                     Test or run
@@ -32,41 +34,41 @@ R2    Back-to-back 64-byte frames in          serious   The tag mode is kept in 
       extra beat, later first beats leave 16            low for one cycle after the last beat,
       or 17 cycles after they enter, over               and the holding stages stall only for
       the limit of 13.                                  the MAC.
-R3    ``reg_req`` stays high across           serious   The management side starts an access    ``+test=regs``
+R3    ``reg_req`` stays high across           serious   The management side starts an access    ``+test=regtraffic``
       ``reg_ack`` into the next access. A               only from its own request register,
       handshake that waits for ``reg_req``              raised when ``reg_req`` is high and
       to fall never starts the second                   the returned acknowledge and busy are
       access.                                           low.
-R4    Under full traffic a one-cycle input    minor     After 32 cycles of waiting, the access  ``+test=regs``
+R4    Under full traffic a one-cycle input    minor     After 32 cycles of waiting, the access  ``+test=regtraffic``
       bubble can fall in the other lane's               asks the lane for a two-cycle bubble,
       phase. The frames behind it still fill            which frees a slot in either phase.
       every slot of their lane, and a table             The interface specification states the
       write or counter read waits without               worst-case register latency.
       end.
-R5    ``core_rst_n`` falls between edges      serious   ``sch*_tready`` and ``mac*_tvalid``     ``+test=core_reset``,
-      while ``sch0_tvalid`` and                         are gated at the pin by                 ``+test=mgmt_reset``
+R5    ``core_rst_n`` falls between edges      serious   ``sch*_tready`` and ``mac*_tvalid``     ``+test=reset_core``,
+      while ``sch0_tvalid`` and                         are gated at the pin by                 ``+test=reset_mgmt``
       ``sch0_tready`` are high. The                     ``core_rst_n``, and ``reg_ack`` by
       synchronously reset ``tready``                    ``mgmt_rst_n``.
       flip-flop is still high at the next
       edge, and the scheduler retires a beat
       that the lane loses. ``mac*_tvalid``
       and ``reg_ack`` fail alike.
-R6    A core reset arrives while a read       serious   The crossing data registers have no     ``+test=core_reset``
+R6    A core reset arrives while a read       serious   The crossing data registers have no     ``+test=reset_ack``
       acknowledge crosses. The read data is             reset. A core-ready level crosses to
       cleared before the management side                the management side, and an
       captures it, and ``reg_ack`` returns 0            acknowledge counts only while it is
       or a mix of bits.                                 high. ``reg_rdata`` is registered at
                                                         the edge that raises ``reg_ack``.
-R7    A management reset comes while a write  serious   The core copies the fields when it      ``+test=mgmt_reset``
+R7    A management reset comes while a write  serious   The core copies the fields when it      ``+test=reset_mgmt``
       waits for a slot. The next write                  takes a request and returns a busy
       starts at once and takes the old                  level. A request whose level falls
       acknowledge, and it is never carried              before it is carried out is dropped.
       out.                                              After its reset the management side
                                                         waits for busy to read low.
-R8    A two-beat frame followed by a          serious   Behind the input skid, frame starts     ``+test=frames``
+R8    A two-beat frame followed by a          serious   Behind the input skid, frame starts     ``+test=onebeat``,
       one-beat frame ends two frames in                 and frame ends are kept at least two
-      consecutive cycles. After a MAC stall             cycles apart. The rewrite takes a
-      the skid releases one-beat frames back            first beat only with a verdict at the
+      consecutive cycles. After a MAC stall             cycles apart. The rewrite takes a       RTL assertion in the
+      the skid releases one-beat frames back            first beat only with a verdict at the   rewrite
       to back, and the verdict of the second            head of the verdict FIFO.
       comes after its first beat.
 R9    An RVT ICGx4 drives an SRAM clock pin   minor     Each SRAM clock pin is driven by an     clock slew report at every
@@ -88,13 +90,13 @@ R12   The plan gave 570 ps to every stream    minor     The block specification,
       ``sch*_tready`` is an output on the               the structure of each port group.
       400 ps side, and ``mac*_tready`` an
       input with a large fan-out.
-C1    A policy write lands while a frame of   serious   The verdict compares the travelling     ``+test=policy_race``
+C1    A policy write lands while a frame of   serious   The verdict compares the travelling     ``+test=race``
       that VF is in flight. The frame                   mode with the mode in the entry that
       carries the old tag mode but reads the            it reads, and a mismatch is a tag and
       new entry, and is rewritten with the              EtherType drop (block specification,
       old mode and the new default tags.                sections 2.4 and 2.6).
-C2    The plan cleared the whole core-ready   serious   Only one flip-flop is cleared           ``+test=core_reset``,
-      synchronizer with ``core_rst_n``, so              asynchronously, ahead of an ordinary    ``+test=resets``
+C2    The plan cleared the whole core-ready   serious   Only one flip-flop is cleared           ``+test=reset_ack``,
+      synchronizer with ``core_rst_n``, so              asynchronously, ahead of an ordinary    ``+test=reset_both``
       ready falls at any time inside the                two-stage synchronizer. The
       management domain. Two flip-flops that            acknowledge crosses in three stages,
       read it see the fall at different                 as many as the ready level.
@@ -113,6 +115,26 @@ C4    The plan did not say which arriving     serious   The mode table of the bl
       another VID and reach a VLAN that is              VLAN check, the insert modes pass only
       not its own.                                      untagged frames, and strip mode passes
                                                         untagged and priority frames.
+L1    A 64-byte priority frame in strip       serious   The rewrite reads the 4 bytes that it   ``+test=latency``,
+      mode took a reserved cycle after its              needs from the next holding stage, and  ``+test=stall_reserve``
+      last beat, so it passed 2 beats in 3              no cycle is reserved for strip frames
+      cycles, under one beat a cycle.                   (block specification, section 2.7).
+L2    A read acknowledge that is already      minor     None in the design, because the         ``+test=reset_ack``
+      crossing when ``core_rst_n`` falls                access was completed with correct
+      still pulses ``reg_ack`` up to three              data. The specification, section 4.3,
+      ``mgmt_clk`` cycles later, during the             states the three-cycle window.
+      core reset.
+L3    The placed 8-way MAC compare ran from   serious   Each way compares in its read cycle     run 002 and the placement
+      one SA register along the 180 um row              against a comparand copy per facing     timing report
+      of macros and missed 1000 ps by                   pair and registers one hit bit.
+      21.5 ps.
+L4    Synthesis built the scan bypass of the  serious   The bypass is written as an OR of the   sign-off ``crossings``
+      reset synchronizer as a gate with a               synchronized reset and ``scan_mode``
+      consensus term, so the raw reset                  with the raw reset.
+      reached 1,382 registers in ``func``.
+L5    ``mac*_tlast`` was unknown for six      minor     The output slice loads ``tlast`` only   four-state run
+      cycles after a core reset, because the            with a beat.
+      output slice loaded it while empty.
 ====  ======================================  ========  ======================================  ==========================
 
 The last column names the run or report that covers each row. Whether each

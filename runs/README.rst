@@ -1,0 +1,21 @@
+..
+   ----------------------------------------------------------------------
+   README.rst
+   Table of layout and synthesis runs
+   ----------------------------------------------------------------------
+
+============
+Run records
+============
+
+Each run that decided something has a record beside this table. Slack is at
+SS with the grade derates, in ps, for the ``func`` mode. Area is the
+standard-cell area in um2, macros excluded. A dash marks a figure that the
+run did not produce.
+
+======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
+Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area     Record
+======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
+001     fde3952     synthesis     --      --       --      --        --     6,833    ``001_first_synthesis.rst``
+002     065ee11     placement     -21.5   -21.5    +14.5   --        --     9,597    ``002_first_placement.rst``
+======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
