@@ -68,11 +68,18 @@ module txas_lane #(
 
   logic [255:0] mode_table;
 
+  // Write each entry at a constant slice. A part-select write at the VF
+  // index comes out of the netlist reading as a select at a negative
+  // offset, which simulation takes as zero.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mode_table <= '0;
-    end else if (mode_wr_valid) begin
-      mode_table[{mode_wr_vf, 1'b0} +: 2] <= mode_wr_mode;
+    end else begin
+      for (int vf = 0; vf < 128; vf++) begin
+        if (mode_wr_valid && (mode_wr_vf == 7'(vf))) begin
+          mode_table[2 * vf +: 2] <= mode_wr_mode;
+        end
+      end
     end
   end
 

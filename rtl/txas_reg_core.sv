@@ -342,13 +342,18 @@ module txas_reg_core #(
   // Checks
   // ----------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!tw_ack || tw_req);
-      assert (!c0_ack || c0_req);
-      assert (!c1_ack || c1_req);
-      assert (!ack_level || busy_level);
-    end
-  end
+  // Acknowledges only for raised requests
+  a_table_ack : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+    !tw_ack || tw_req);
+
+  a_counter0_ack : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+    !c0_ack || c0_req);
+
+  a_counter1_ack : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+    !c1_ack || c1_req);
+
+  // Busy covers the acknowledge
+  a_ack_busy : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+    !ack_level || busy_level);
 
 endmodule

@@ -129,11 +129,10 @@ module txas_reg_mgmt (
   // ----------------------------------------------------------------------
 
   // One-cycle acknowledge, request already lowered
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!reg_ack || !finish);
-      assert (!reg_ack || !req_level);
-    end
-  end
+  a_ack_single : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+    !reg_ack || !finish);
+
+  a_ack_lowered : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
+    !reg_ack || !req_level);
 
 endmodule
