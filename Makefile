@@ -33,9 +33,9 @@ INPUTS_5_place     := $(PD_DIR)/3_scan.odb $(STAGE_SETUP) \
                       flow/place.tcl flow/scan_stitch.tcl
 INPUTS_6_cts       := $(PD_DIR)/5_place.odb $(STAGE_SETUP) \
                       flow/cts.tcl flow/reports.tcl
-INPUTS_7_grt       := $(PD_DIR)/6_cts.odb $(STAGE_SETUP) \
+INPUTS_7_grt       := $(PD_DIR)/6_cts.odb $(STAGE_SETUP) $(PNR_HOOKS) \
                       flow/route.tcl flow/reports.tcl
-INPUTS_8_route     := $(PD_DIR)/7_grt.odb $(STAGE_SETUP) flow/route.tcl
+INPUTS_8_route     := $(PD_DIR)/7_grt.odb $(STAGE_SETUP) $(PNR_HOOKS) flow/route.tcl
 INPUTS_9_final     := $(PD_DIR)/8_route.odb $(STAGE_SETUP) \
                       flow/final.tcl flow/reports.tcl
 
@@ -49,7 +49,7 @@ $(PD_DIR)/%.key: $$(INPUTS_$$*) FORCE
 define run_stage
 	@test -n "$(PNR)" || { echo "tools/tools.mk names no router (PNR)"; exit 1; }
 	@echo "stage $(3)"
-	@PD_DIR=$(PD_DIR) NETLIST=$(SYNTH_NETLIST) $(if $(2),STAGE_IN=$(2)) $(4) \
+	@PD_DIR=$(PD_DIR) NETLIST=$(SYNTH_NETLIST) PNR_HOOKS=$(PNR_HOOKS) $(if $(2),STAGE_IN=$(2)) $(4) \
 	  $(PNR) -threads $(THREADS) -exit $(1) > $(PD_DIR)/logs/$(3).log 2>&1 \
 	  || { tail -30 $(PD_DIR)/logs/$(3).log; exit 1; }
 endef
@@ -112,7 +112,7 @@ $(PD_DIR)/7_grt.odb: $(PD_DIR)/7_grt.key
 
 $(PD_DIR)/8_route.odb: $(PD_DIR)/8_route.key
 	$(call run_stage,flow/route.tcl,$(PD_DIR)/7_grt.odb,8_route,ROUTE_STEP=detailed)
-	@grep -E "^Violations left|violations are left|Number of violations" $(PD_DIR)/logs/8_route.log | tail -2
+	@cat $(PD_DIR)/reports/route_summary.txt
 
 $(PD_DIR)/9_final.odb: $(PD_DIR)/9_final.key
 	$(call run_stage,flow/final.tcl,$(PD_DIR)/8_route.odb,9_final)

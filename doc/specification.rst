@@ -638,10 +638,11 @@ shows almost no drop.
 ============
 
 ``core_clk`` enters in the north pin segment. Its trunk runs on M6 and M7
-down to the leaf buffers, at double width and double spacing (wires of
-0.064 um, 0.064 um apart), and each trunk wire takes three tracks of its
-layer. Only the nets below the leaf buffers, and pin access, use the lower
-layers.
+down to the leaf buffers with a non-default rule of double spacing. The
+wire keeps the least width, because the kit's width table on M6 and M7 has
+no step between 0.032 um and 0.16 um. Only the nets below the leaf buffers,
+and pin access, use the lower layers. The nets from the tree to the SRAM
+clock gates count as trunk.
 
 The SRAM clock pins hang on the register tree and not on a tree of their
 own, so each SRAM is clocked together with the flip-flops around it. Each

@@ -9,6 +9,11 @@ set channel_width 8.0
 set front_depth   [expr {0.08 * $die_width}]
 set macro_pitch_y 0.048
 
+# Stacked counter banks stand apart by this much, because the lowest pin
+# of a bank (rd_out[0], 0.048 um above its edge) is closer than the M4
+# spacing to the obstruction of a bank abutting below
+set stack_gap 0.48
+
 proc macros_of {master {pattern *}} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -101,7 +106,7 @@ set east_x [snap_down [expr {$die_width - $margin - $bank_width}] $site_width]
 set y $south_y
 foreach inst $lane1_banks {
   put_macro $inst $east_x $y R0
-  set y [expr {$y + $bank_height}]
+  set y [expr {$y + $bank_height + $stack_gap}]
 }
 if {$y + $macro_halo > $notch_y - $margin} {
   error "lane 1 counter banks reach [format %.2f $y] um, above the arm"
@@ -124,7 +129,7 @@ set vlan_end [place_pairs $vlan_ways $x $vlan_y channels]
 # front of the notch's pin segment
 set block_x [snap_down [expr {$notch_x - $front_depth - $macro_halo - 2 * $bank_width - $channel_width}] $site_width]
 set top_y    [snap_down [expr {$die_height - $margin - $bank_height}] $macro_pitch_y]
-set bottom_y [expr {$top_y - $bank_height}]
+set bottom_y [expr {$top_y - $bank_height - $stack_gap}]
 if {$block_x < $vlan_end} {
   error "lane 0 counter banks overlap the VLAN ways by [format %.2f [expr {$vlan_end - $block_x}]] um"
 }

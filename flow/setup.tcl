@@ -24,21 +24,38 @@ set scan_twins {
 }
 
 # ======================================================================
-# Slow corner views
+# Corner views
 # ======================================================================
 
-# Standard cells first, since the first library sets the units (ps, fF)
-foreach flavour {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
-    if {[llength $found] != 1} {
-      error "expected one SS library for $group $flavour, found: $found"
-    }
-    read_liberty [lindex $found 0]
-  }
+# Up to placement the slow corner alone. From the clock tree on, a stage
+# sets corners to {slow fast} before sourcing this file, and the
+# SRAMs' typical views serve both.
+if {![info exists corners]} {
+  set corners {slow}
 }
-foreach master $sram_masters {
-  read_liberty $lib_dir/$master.lib
+set corner_process {slow SS fast FF}
+
+# The kit's fast RVT group ships in two issues; the one that matches the
+# slow corner's is read
+set library_issue {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+
+define_corners {*}$corners
+
+# Standard cells first, since the first library sets the units (ps, fF)
+foreach corner $corners {
+  set process [dict get $corner_process $corner]
+  foreach flavour {LVT RVT SLVT} {
+    dict for {group issue} $library_issue {
+      set found [glob $lib_dir/asap7sc7p5t_${group}_${flavour}_${process}_nldm_${issue}.lib*]
+      if {[llength $found] != 1} {
+        error "expected one $process library for $group $flavour, found: $found"
+      }
+      read_liberty -corner $corner [lindex $found 0]
+    }
+  }
+  foreach master $sram_masters {
+    read_liberty -corner $corner $lib_dir/$master.lib
+  }
 }
 
 # ======================================================================
@@ -94,13 +111,19 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # The platform's clock wire estimate is far above the trunk layers
 set_wire_rc -clock -layer M5
 
-# Signals stay on M1 to M7, since M8 and M9 carry power. The floorplan
-# sets them once its tracks exist.
+# Signals stay on M1 to M7, since M8 and M9 carry power. The clock range
+# binds the nets above the leaf buffers; leaf nets take the signal
+# layers. The floorplan sets them once its tracks exist.
 set signal_layers M2-M7
-set clock_layers  M4-M7
+set clock_layers  M6-M7
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
   set_routing_layers -signal $signal_layers -clock $clock_layers
 }
+
+# Hold repair aims this far past the checks, the 50 ps hold of the
+# SRAM inputs included, to cover the step from estimated to extracted
+# wires
+set hold_margin 10
 
 # Synthesis bars the same cells; the scan flops may still be resized
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*}
@@ -173,6 +196,15 @@ proc check_macros {} {
       }
     }
   }
+}
+
+# Design repair over every net, the scan controls' trees included, which
+# the constraints hold constant in both modes
+proc repair_design_with_scan_controls {} {
+  set controls [get_ports {scan_en scan_mode}]
+  unset_case_analysis $controls
+  repair_design
+  set_case_analysis 0 $controls
 }
 
 proc save_stage {name} {
