@@ -12,6 +12,7 @@ comma := ,
 GATESYN      ?= gatesyn
 EQCHECK      ?= eqcheck
 PNR          ?= laypnr
+PNR_HOOKS    := tools/router_hooks.tcl
 TOOL_THREADS ?= 4
 
 # ======================================================================
