@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat block
 # ----------------------------------------------------------------------
 
-include = "signoff/balloch_txas.limits.toml"
+include = ["signoff/balloch_txas.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
