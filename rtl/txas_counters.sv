@@ -321,25 +321,25 @@ module txas_counters (
   // Assertions
   // ----------------------------------------------------------------------
 
-  a_update_spacing : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !(cu_valid && $past(cu_valid)));
+  a_update_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!(cu_valid && $past(cu_valid))));
 
-  a_update_kind : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !cu_valid || cu_kind != 2'd3);
+  a_update_kind : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!cu_valid || cu_kind != 2'd3));
 
-  a_queue_single : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !(queue_valid && cu_valid));
+  a_queue_single : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!(queue_valid && cu_valid)));
 
   // Nothing may be in flight while the sweep owns the banks
-  a_sweep_alone : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !sweep_valid || !(cu_valid || queue_valid || access_update || return_update || add_update));
+  a_sweep_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!sweep_valid || !(cu_valid || queue_valid || access_update || return_update || add_update)));
 
   // An add always lands in an even cycle, ahead of its odd write
-  a_add_phase : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !add_update || !write_cycle);
+  a_add_phase : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!add_update || !write_cycle));
 
   // The forwarding source stays put while its write is under way
-  a_add_held : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !(write_update && return_update) || add_vf == $past(add_vf));
+  a_add_held : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!(write_update && return_update) || add_vf == $past(add_vf)));
 
 endmodule

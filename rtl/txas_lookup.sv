@@ -631,21 +631,21 @@ module txas_lookup #(
   a_mac_ways : assert property (@(posedge clk) MAC_WAYS >= 4 && MAC_WAYS <= 8);
 
   // Hits load only after a cycle that read every table
-  a_fetch_after_read : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !fetch_valid || $past(&mac_ce && !(|mac_we) && &vlan_ce && !(|vlan_we) && policy_ce && !policy_we));
+  a_fetch_after_read : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!fetch_valid || $past(&mac_ce && !(|mac_we) && &vlan_ce && !(|vlan_we) && policy_ce && !policy_we)));
 
   // A waiting request leaves before its lane can send another
-  a_wait_free : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !wait_valid || !lane_valid[wait_lane]);
+  a_wait_free : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!wait_valid || !lane_valid[wait_lane]));
 
-  a_l0_spacing : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !(l0_lk_req_valid && $past(l0_lk_req_valid)));
+  a_l0_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!(l0_lk_req_valid && $past(l0_lk_req_valid))));
 
-  a_l1_spacing : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !(l1_lk_req_valid && $past(l1_lk_req_valid)));
+  a_l1_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!(l1_lk_req_valid && $past(l1_lk_req_valid))));
 
   // No lookup may meet the sweep, which owns every slot
-  a_sweep_alone : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !sweep_valid || !(l0_lk_req_valid || l1_lk_req_valid || wait_valid));
+  a_sweep_alone : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!sweep_valid || !(l0_lk_req_valid || l1_lk_req_valid || wait_valid)));
 
 endmodule

@@ -343,17 +343,17 @@ module txas_reg_core #(
   // ----------------------------------------------------------------------
 
   // Acknowledges only for raised requests
-  a_table_ack : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !tw_ack || tw_req);
+  a_table_ack : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!tw_ack || tw_req));
 
-  a_counter0_ack : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !c0_ack || c0_req);
+  a_counter0_ack : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!c0_ack || c0_req));
 
-  a_counter1_ack : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !c1_ack || c1_req);
+  a_counter1_ack : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!c1_ack || c1_req));
 
   // Busy covers the acknowledge
-  a_ack_busy : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !ack_level || busy_level);
+  a_ack_busy : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!ack_level || busy_level));
 
 endmodule

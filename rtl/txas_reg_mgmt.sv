@@ -129,10 +129,10 @@ module txas_reg_mgmt (
   // ----------------------------------------------------------------------
 
   // One-cycle acknowledge, request already lowered
-  a_ack_single : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !reg_ack || !finish);
+  a_ack_single : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!reg_ack || !finish));
 
-  a_ack_lowered : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !reg_ack || !req_level);
+  a_ack_lowered : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!reg_ack || !req_level));
 
 endmodule

@@ -309,19 +309,19 @@ module txas_rewrite (
   // ------------------------------------------------------------------
 
   // A first beat always finds its verdict waiting
-  a_verdict_ready : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !verdict_pop || verdict_valid);
+  a_verdict_ready : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!verdict_pop || verdict_valid));
 
   // The reserved cycle carries no beat
-  a_tail_reserved : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    stall || !tail_pending || !beat_valid);
+  a_tail_reserved : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (stall || !tail_pending || !beat_valid));
 
   // A strip frame is long enough to hold its tag
-  a_strip_length : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    stall || !beat_valid || !beat_strip || !beat_first || beat_count >= 6'd18);
+  a_strip_length : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (stall || !beat_valid || !beat_strip || !beat_first || beat_count >= 6'd18));
 
   // The lookahead stage holds the same frame's next beat
-  a_lookahead_frame : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    stall || !beat_valid || !beat_strip_more || !in_valid || !in_first);
+  a_lookahead_frame : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (stall || !beat_valid || !beat_strip_more || !in_valid || !in_first));
 
 endmodule

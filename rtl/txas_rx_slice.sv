@@ -293,15 +293,15 @@ module txas_rx_slice (
   // ------------------------------------------------------------------
 
   // The skid never overflows
-  a_skid_overflow : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !push || !tail_valid || pop);
+  a_skid_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!push || !tail_valid || pop));
 
   // A registered ready always has room behind it
-  a_ready_room : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !ready || !tail_valid);
+  a_ready_room : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!ready || !tail_valid));
 
   // No beat is taken during the sweep
-  a_sweep_ready : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !sweep_busy || !s_tready);
+  a_sweep_ready : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!sweep_busy || !s_tready));
 
 endmodule

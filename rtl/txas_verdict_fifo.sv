@@ -67,10 +67,10 @@ module txas_verdict_fifo (
   assign head_ctci  = entry_ctci[read_pointer];
 
   // No overflow and no read when empty
-  a_fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !vd_valid || fill < 4'd8 || pop);
+  a_fifo_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!vd_valid || fill < 4'd8 || pop));
 
-  a_fifo_underflow : assert property (@(posedge clk) disable iff (!rst_n || !$past(rst_n))
-    !pop || head_valid);
+  a_fifo_underflow : assert property (@(posedge clk) disable iff (!rst_n)
+    !$past(rst_n) || (!pop || head_valid));
 
 endmodule
