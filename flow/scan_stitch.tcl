@@ -248,9 +248,11 @@ while {[llength $loads] > $tree_fanout} {
   set next {}
   set index 0
   foreach cluster [split_loads $loads] {
+    # Buffer and net take different names, because a netlist reader
+    # refuses a cell and a wire of one name
     set name   "scan_en_tree_${level}_$index"
     set buffer [odb::dbInst_create $block [$library findMaster $tree_buffer] $name]
-    set net    [odb::dbNet_create $block $name]
+    set net    [odb::dbNet_create $block "${name}_net"]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0

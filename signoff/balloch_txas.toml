@@ -66,3 +66,58 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped and stitched after the floorplan"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+# Scan shift bypasses the reset synchronizers, so there the raw resets
+# reach the registers directly
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["core_rst_n", "mgmt_rst_n"]
+reason = "in scan_mode the reset synchronizers are bypassed and both clocks run at 10 ns"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.meta", "u_core_reset.sync", "u_reg_mgmt.ready_first"]
+reason = "asserted asynchronously, released through a two-stage synchronizer; it also clears the first flip-flop of the core-ready synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["mgmt_rst_n"]
+to     = ["u_mgmt_reset.meta", "u_mgmt_reset.sync"]
+reason = "asserted asynchronously, released through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "mgmt_rst_n"]
+reason = "gates sch*_tready, mac*_tvalid and reg_ack at the pins so that no port completes a transfer at the first edge of a reset; no register captures it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_mgmt.req_level", "u_reg_core.ack_level", "u_reg_core.busy_level", "u_reg_core.ready_level"]
+reason = "register-port handshake levels: request in two stages, acknowledge in three, busy in two, core-ready through one asynchronously cleared flip-flop and two stages"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_mgmt.req_we", "u_reg_mgmt.req_addr", "u_reg_mgmt.req_wdata"]
+to     = ["u_reg_core.take_we", "u_reg_core.take_addr", "u_reg_core.take_wdata"]
+reason = "request fields held while the request level is high, copied when the synchronized level is taken"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_core.core_rdata"]
+to     = ["u_reg_mgmt.reg_rdata"]
+reason = "read data held until the acknowledge falls, registered at the edge that raises reg_ack"
+
+# ----------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "txas_counters"
+text   = ["default: count_bank = BANK_TAG;"]
+reason = "the lookup gives only the pass, spoof and tag kinds, so no counter update carries kind 3"
