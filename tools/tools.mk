@@ -63,7 +63,16 @@ SYNTH_LEAK_PRICE ?= 0.04
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_FILES) $(FUNC_SDC) $(GRADE_TCL) tools/synth.tcl tools/tools.mk
+# Synthesis reruns only when the content of an input changes: the key
+# file holds their hashes and is rewritten only on a difference
+SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(GRADE_TCL) tools/synth.tcl tools/tools.mk
+
+$(SYNTH_DIR)/synth.key: $(SYNTH_INPUTS) FORCE
+	@mkdir -p $(SYNTH_DIR)
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
 	rm -rf $(SYNTH_DIR)/stages
 	mkdir -p $(SYNTH_DIR)
 	@SYNTH_THREADS=$(TOOL_THREADS) \
