@@ -92,11 +92,6 @@ to     = ["u_mgmt_reset.meta", "u_mgmt_reset.sync"]
 reason = "asserted asynchronously, released through a two-stage synchronizer"
 
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "mgmt_rst_n"]
-reason = "gates sch*_tready, mac*_tvalid and reg_ack at the pins so that no port completes a transfer at the first edge of a reset; no register captures it"
-
-[[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_mgmt.req_level", "u_reg_core.ack_level", "u_reg_core.busy_level", "u_reg_core.ready_level"]
 reason = "register-port handshake levels: request in two stages, acknowledge in three, busy in two, core-ready through one asynchronously cleared flip-flop and two stages"
