@@ -540,7 +540,21 @@ Utilization     51.4%
 
 The outline is fixed at RTL freeze from the measured cell area, with the
 same ratio, notch and starting utilization. Every edge is snapped to the
-0.27 um row height and the 0.054 um site width.
+0.27 um row height and the 0.054 um site width. The frozen outline is given
+below. Its cell area is that of the netlist at RTL freeze, with each
+flip-flop counted at its scan twin's size, and it holds a margin of 1.08 um
+between the die and the core.
+
+==============================  ==================================
+Quantity                        At RTL freeze
+==============================  ==================================
+Standard-cell area              7,329 um2
+Macro area                      11,316 um2
+Bounding box                    232.74 x 185.76 um (0.798)
+Notch                           69.82 x 92.88 um
+L-shaped core                   35,849 um2
+Starting utilization            52.0%
+==============================  ==================================
 
 7.2 Regions
 -----------
@@ -680,14 +694,22 @@ Two counter engines                   2,200                     7,000
 Register port and sweep               450                       1,500
 Clock tree, repair and hold buffers                             6,000 to 10,000
 Total, estimate at 8 ways             14,550                    44,200 to 48,200
-Total, first synthesis                to be filled from the
-                                      first synthesis run
+Synthesis at RTL freeze, 8 ways       12,104                    39,495
+Synthesis at RTL freeze, 7 ways       12,101                    39,210
+Layout at RTL freeze, 8 ways          12,104                    69,615
 ====================================  ========================  ================
 
 The lanes include the slices, parser, holding pipeline, verdict FIFO and
-rewrite. Fewer ways only lower the count, so ``MAC_WAYS`` stays at 8
-whenever the count at 8 ways is 50,000 or less. Each way removed also takes
-one ``fakeram_256x64`` (702 um2) out of the macro area.
+rewrite. The synthesized count at 8 ways lies 1,300 cells over the
+estimate's logic (38,200), and a way moves it by about 285 cells, so
+``MAC_WAYS`` stays at 8. Each way removed would also take one
+``fakeram_256x64`` (702 um2) out of the macro area.
+
+The layout of run 003 holds 30,000 cells more than synthesis, against the
+6,000 to 10,000 of the estimate. Of the cells that layout added, 26,300 are
+buffers and inverter pairs from timing repair, 1,900 hold buffers and 540
+clock buffers. The count is an estimate, and the design is neither padded
+nor cut to meet it.
 
 11 Own measurements
 ===================

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # floorplan.tcl
-# L-shaped outline sized from the netlist area
+# L-shaped outline, frozen from the measured area
 # ----------------------------------------------------------------------
 
 source flow/setup.tcl
@@ -62,6 +62,16 @@ set die_height [expr {round($aspect * $width_exact / $grid_y) * $grid_y}]
 set notch_x [expr {round((1.0 - $notch_share_x) * $die_width / $site_width) * $site_width}]
 set notch_y [expr {round((1.0 - $notch_share_y) * $die_height / $row_height) * $row_height}]
 
+# The outline was fixed at RTL freeze from the measured area, and a later
+# netlist keeps it. The formula above still gives the outline that the
+# current netlist would take, reported beside the frozen one.
+set formula_width  $die_width
+set formula_height $die_height
+set die_width  232.74
+set die_height 185.76
+set notch_x    162.92
+set notch_y    92.88
+
 set die_outline [list \
   0 0 \
   $die_width 0 \
@@ -107,6 +117,8 @@ set core_area [expr {($die_width - 2 * $margin) * ($die_height - 2 * $margin) \
 set report [open $build_dir/reports/floorplan.txt w]
 puts $report [format "%-28s %10.1f" "cell area (um2)"        $cell_area]
 puts $report [format "%-28s %10.1f" "macro area (um2)"       $macro_area]
+puts $report [format "%-28s %10.2f" "die width, formula (um)" $formula_width]
+puts $report [format "%-28s %10.2f" "die height, formula (um)" $formula_height]
 puts $report [format "%-28s %10.2f" "die width (um)"         $die_width]
 puts $report [format "%-28s %10.2f" "die height (um)"        $die_height]
 puts $report [format "%-28s %10.2f" "notch width (um)"       [expr {$die_width - $notch_x}]]
