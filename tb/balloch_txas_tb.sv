@@ -153,6 +153,7 @@ module balloch_txas_tb;
   logic [31:0]  reg_wdata  = '0;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
+  logic         scan_mode  = 1'b0;
   logic [15:0]  scan_out;
 
   function automatic real period_from_plusargs();
@@ -212,7 +213,7 @@ module balloch_txas_tb;
     .reg_ack     (reg_ack),
     .reg_rdata   (reg_rdata),
     .scan_en     (1'b0),
-    .scan_mode   (1'b0),
+    .scan_mode   (scan_mode),
     .scan_in     (16'd0),
     .scan_out    (scan_out)
   );
@@ -236,6 +237,7 @@ module balloch_txas_tb;
   real             notready_since = 0.0;
   bit              release_seen   = 1'b0;
   longint          release_cycle  = 0;
+  int              ready_delay    = 0;
   int              core_resets    = 0;
   int              mgmt_resets    = 0;
   longint          mgmt_release_edge = -100;
@@ -898,7 +900,8 @@ module balloch_txas_tb;
           fail($sformatf("sch_tready rose %0d cycles after core reset release, before the %0d-cycle sweep",
                          cycle - release_cycle, SWEEP_CYCLES));
         end
-        core_ready = 1'b1;
+        core_ready  = 1'b1;
+        ready_delay = int'(cycle - release_cycle);
       end else if (cycle - release_cycle > SWEEP_CYCLES + SWEEP_SLACK) begin
         fail("sch_tready still low long after the sweep should have ended");
       end
@@ -1742,13 +1745,13 @@ module balloch_txas_tb;
   // --------------------------------------------------------------------
   // Latency per tag mode
   // --------------------------------------------------------------------
-  task automatic latency_burst(input tb_vf vfs[2], input int length, input int count);
+  task automatic latency_burst(input tb_vf vfs[2], input int lengths[$], input int count);
     longint all_stalls;
     longint expected_idle;
     longint idle;
     for (int l = 0; l < 2; l++) begin
       for (int i = 0; i < count; i++) begin
-        send_q[l].push_back(make_frame(vfs[l], length, 1'b1));
+        send_q[l].push_back(make_frame(vfs[l], lengths[i % lengths.size()], 1'b1));
       end
     end
     open_window();
@@ -1757,22 +1760,68 @@ module balloch_txas_tb;
     quiesce();
     close_window();
     for (int l = 0; l < 2; l++) begin
-      all_stalls      = 0;
-      expected_idle   = 0;
+      longint first_at;
+      longint last_at;
+      longint next_at;
+      longint spacing;
+      bit     spill;
+      all_stalls    = 0;
+      expected_idle = 0;
+      first_at      = -10;
+      last_at       = -10;
+      next_at       = 0;
+      spacing       = 0;
+      spill         = 1'b0;
       foreach (window_frames[l][i]) begin
         header_t header;
+        longint  earliest;
+        int      count;
         header = parse_header(window_frames[l][i].data);
-        all_stalls += window_frames[l][i].reserved;
         if (vfs[l].mode == MODE_STRIP && header.form == FORM_PRIORITY) begin
           expected_idle++;
         end
+
+        // Earliest release under the spacing and reservation rules
+        all_stalls += longint'(spill);
+        count    = beats_of(window_frames[l][i].data.size());
+        earliest = first_at + 2;
+        if (count == 1 && earliest < last_at + 2) begin
+          earliest = last_at + 2;
+        end
+        if (next_at < earliest) begin
+          spacing += earliest - next_at;
+          next_at  = earliest;
+        end
+        first_at = next_at;
+        last_at  = first_at + count - 1;
+        spill    = count > 1 && needs_reservation(vfs[l].mode, FORM_UNTAGGED, window_frames[l][i].data.size());
+        next_at  = last_at + 1 + longint'(spill);
         if (window_frames[l][i].verdict != VERDICT_PASS) begin
           fail($sformatf("lane %0d frame %0d of a latency burst was dropped", l, window_frames[l][i].id));
         end
+
+        // Release to output is fixed, so only the skid adds latency. The skid
+        // holds nothing but a one-beat frame right after a frame end, for one cycle.
+        if (i > 0) begin
+          int allowed;
+          allowed = window_frames[l][0].latency;
+          if (count == 1 && beats_of(window_frames[l][i - 1].data.size()) > 1) begin
+            allowed++;
+          end
+          if (window_frames[l][i].latency > allowed) begin
+            fail($sformatf("lane %0d frame %0d (%0d bytes) latency %0d, burst start %0d: it waited in the skid",
+                           l, window_frames[l][i].id, window_frames[l][i].data.size(),
+                           window_frames[l][i].latency, window_frames[l][0].latency));
+          end
+        end
       end
+
+      // Spacing idles both sides, a reserved cycle only the input
+      all_stalls    += spacing;
+      expected_idle += spacing;
       idle = (out_last[l] - out_first[l] + 1) - out_beats[l];
-      $display("mode %0d, %0d bytes, lane %0d: latency %0d, input stalls %0d (at most %0d), output gaps %0d (at most %0d)",
-               vfs[l].mode, length, l, max_latency[l], in_stalls[l], all_stalls, idle, expected_idle);
+      $display("mode %0d, %0d bytes first, lane %0d: latency %0d, input stalls %0d (at most %0d), output gaps %0d (at most %0d)",
+               vfs[l].mode, lengths[0], l, max_latency[l], in_stalls[l], all_stalls, idle, expected_idle);
       // A lane may do better than the reservations and strip gaps allow, never worse
       if (in_stalls[l] > all_stalls) begin
         fail($sformatf("lane %0d input stalled %0d cycles in a burst, at most %0d allowed", l, in_stalls[l],
@@ -1789,7 +1838,7 @@ module balloch_txas_tb;
     tb_vf modes[2][4];
     tb_vf pair[2];
     tb_vf vfs[$];
-    int   lengths[4] = '{64, 65, 96, 1518};
+    int   patterns[8][$] = '{'{64}, '{65}, '{96}, '{1518}, '{20}, '{60, 20, 20, 20}, '{64, 24}, '{33, 18, 96, 30}};
     write_classes();
     for (int l = 0; l < 2; l++) begin
       for (int m = 0; m < 4; m++) begin
@@ -1805,14 +1854,81 @@ module balloch_txas_tb;
     configure_vfs(vfs);
     latency_check = 1'b1;
     for (int m = 0; m < 4; m++) begin
-      foreach (lengths[i]) begin
+      foreach (patterns[i]) begin
         pair[0] = modes[0][m];
         pair[1] = modes[1][(m + 1 + i) % 4];
-        latency_burst(pair, lengths[i], lengths[i] > 1000 ? 3 : 10);
+        latency_burst(pair, patterns[i], patterns[i][0] > 1000 ? 3 : 10);
       end
     end
     latency_check = 1'b0;
     check_counters(all_vfs);
+    every_vf_modes();
+  endtask
+
+  // --------------------------------------------------------------------
+  // Tag mode of every VF
+  // --------------------------------------------------------------------
+  // Every VF gets its own policy and an untagged frame that passes in each
+  // mode, so a lane mode that differs from the policy entry shows as a drop.
+  // The second pass puts every VF in another mode, so a VF that shared the
+  // mode of the last write in one pass does not in the other.
+  task automatic every_vf_modes();
+    tb_vf        vfs[$];
+    tb_vf        vf_entry;
+    tb_op        ops[$];
+    logic [15:0] class_mask;
+    int          dropped_before[2];
+
+    for (int l = 0; l < 2; l++) begin
+      for (int v = 0; v < 128; v++) begin
+        vf_entry      = new();
+        vf_entry.lane = l;
+        vf_entry.vf   = v;
+        vf_entry.gvf  = {l[0], 7'(v)};
+        vf_entry.sa.push_back(colliding_sa(vf_entry.gvf, int'(vf_entry.gvf ^ 8'h5C)));
+        vf_entry.vid.push_back(12'd0);
+        vf_entry.ethertype.push_back(16'h0800);
+        add_mac_ops(ops, vf_entry.sa[0], vf_entry.gvf, 1'b1, 7'd0);
+        add_vlan_ops(ops, 12'd0, vf_entry.gvf);
+        vfs.push_back(vf_entry);
+      end
+    end
+    run_ops(ops, 1'b1);
+
+    for (int pass = 0; pass < 2; pass++) begin
+      dropped_before[0] = dropped_frames[0];
+      dropped_before[1] = dropped_frames[1];
+      ops.delete();
+      for (int m = 0; m < 4; m++) begin
+        class_mask = (16'(rnd()) & 16'h7FFF) | 16'h0001;
+        ops.push_back(make_op(1'b1, ADDR_STAGE1, {14'd0, 2'(m), class_mask}, CHECK_NONE));
+        foreach (vfs[i]) begin
+          if (2'(vfs[i].vf + vfs[i].lane + pass) == 2'(m)) begin
+            vfs[i].mode       = 2'(m);
+            vfs[i].class_mask = class_mask;
+            vfs[i].stci       = random_tci(12'(rnd()));
+            vfs[i].ctci       = random_tci(12'(rnd_range(1, 4095)));
+            ops.push_back(make_op(1'b1, ADDR_POLICY + 16'(vfs[i].gvf), {vfs[i].ctci, vfs[i].stci}, CHECK_NONE));
+          end
+        end
+      end
+      run_ops(ops, 1'b1);
+
+      foreach (vfs[i]) begin
+        send_q[vfs[i].lane].push_back(build_frame(vfs[i].lane, vfs[i].vf, vfs[i].sa[0], BUILD_UNTAGGED, 12'd0,
+                                                  16'h0800, rnd_range(60, 130)));
+      end
+      lane_enable[0] = 1'b1;
+      lane_enable[1] = 1'b1;
+      quiesce();
+      for (int l = 0; l < 2; l++) begin
+        if (dropped_frames[l] != dropped_before[l]) begin
+          fail($sformatf("lane %0d dropped %0d frames with every VF's policy written", l,
+                         dropped_frames[l] - dropped_before[l]));
+        end
+      end
+    end
+    check_counters(vfs);
   endtask
 
   // --------------------------------------------------------------------
@@ -1981,6 +2097,71 @@ module balloch_txas_tb;
       quiesce();
       check_counters(all_vfs);
     end
+    scan_mode_phase();
+  endtask
+
+  // --------------------------------------------------------------------
+  // Scan mode with the clocks running
+  // --------------------------------------------------------------------
+  // Scan mode holds the SRAM enables off and bypasses the reset
+  // synchronizers. Nothing reads the tables or counters while it is high.
+  task automatic scan_mode_phase();
+    tb_vf        target;
+    tb_op        ops[$];
+    logic [47:0] sa;
+    int          delay_function;
+    int          delay_scan;
+    logic [31:0] value;
+
+    // Table writes in scan mode reach only the flip-flops
+    target = lane_vfs[0][0];
+    sa     = random_sa();
+    scan_mode = 1'b1;
+    model.sram_enabled = 1'b0;
+    ops.push_back(make_op(1'b1, ADDR_STAGE1, {14'd0, target.mode, 16'h0000}, CHECK_NONE));
+    ops.push_back(make_op(1'b1, ADDR_POLICY + 16'(target.gvf), ~{target.ctci, target.stci}, CHECK_NONE));
+    add_mac_ops(ops, sa, target.gvf, 1'b1, 7'd0);
+    add_vlan_ops(ops, 12'd0, target.gvf);
+    run_ops(ops, 1'b1);
+    wait_cycles(4);
+    scan_mode = 1'b0;
+    model.sram_enabled = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      send_q[0].push_back(make_frame(target, rnd_range(60, 200), 1'b1));
+    end
+    send_q[0].push_back(build_frame(0, target.vf, sa, BUILD_UNTAGGED, 12'd0, target.ethertype[0], 80));
+    lane_enable[0] = 1'b1;
+    quiesce();
+    check_counters(all_vfs);
+
+    // Ready after a core reset, without and with the synchronizer bypass
+    pulse_core_reset(0.3 * core_period, 4);
+    wait_core_ready();
+    delay_function = ready_delay;
+    scan_mode = 1'b1;
+    model.sram_enabled = 1'b0;
+    wait_cycles(4);
+    pulse_core_reset(0.3 * core_period, 4);
+    wait_core_ready();
+    delay_scan = ready_delay;
+    reg_read(ADDR_ID, value);
+    $display("sch_tready rises %0d cycles after a core reset, %0d in scan mode", delay_function, delay_scan);
+    if (delay_scan != delay_function - 2) begin
+      fail($sformatf("sch_tready rose %0d cycles after a core reset in scan mode, %0d without: the bypass must save the two synchronizer cycles",
+                     delay_scan, delay_function));
+    end
+
+    // Back to function, with a reset that sweeps the SRAMs
+    scan_mode = 1'b0;
+    model.sram_enabled = 1'b1;
+    wait_cycles(4);
+    pulse_core_reset(0.3 * core_period, 4);
+    wait_core_ready();
+    restore_scenario();
+    start_traffic(0, 60, PROFILE_WORKLOAD, 20);
+    start_traffic(1, 60, PROFILE_SHORT, 20);
+    quiesce();
+    check_counters(all_vfs);
   endtask
 
   // --------------------------------------------------------------------
@@ -2320,6 +2501,55 @@ module balloch_txas_tb;
       quiesce();
       check_counters(all_vfs);
     end
+    held_access_cut();
+  endtask
+
+  // Management reset in the cycles around the end of the sweep, cutting an
+  // access that the management side held raised over a core reset. Four
+  // release phases and three management edges place the cut before, at and
+  // after the cycle in which the core takes the request.
+  task automatic held_access_cut();
+    tb_op        pending;
+    tb_op        check_op;
+    int          index;
+    int          whole;
+    int          absent;
+
+    whole  = 0;
+    absent = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      index     = trial;
+      pending   = make_op(1'b1, ADDR_CLASS + 16'(index), rnd() | 32'h1, CHECK_NONE);
+      reg_q.push_back(pending);
+      while (!pending.started) begin
+        @(posedge mgmt_clk);
+      end
+      core_rst_n = 1'b0;
+      #(core_period * 4);
+      @(posedge mgmt_clk);
+      #(0.3 + real'(trial % 4) * core_period);
+      core_rst_n = 1'b1;
+      #(real'(ready_delay - 9 + 4 * (trial / 4)) * core_period);
+      mgmt_reset_now(4, null);
+      wait_core_ready();
+
+      check_op = make_op(1'b0, ADDR_CLASS + 16'(index), 32'd0, CHECK_ALLOWED);
+      check_op.allowed.push_back(pending.wdata);
+      if (pending.dropped) begin
+        check_op.allowed.push_back(32'd0);
+      end
+      reg_q.push_back(check_op);
+      wait_access(check_op);
+      if (pending.dropped) begin
+        model.resolve_write(pending.records, check_op.rdata == pending.wdata, cycle);
+      end
+      if (check_op.rdata == pending.wdata) begin
+        whole++;
+      end else begin
+        absent++;
+      end
+    end
+    $display("held accesses cut as the sweep ends: %0d carried out whole, %0d dropped whole", whole, absent);
   endtask
 
   // --------------------------------------------------------------------

@@ -167,7 +167,6 @@ package txas_model_pkg;
     case (mode)
       MODE_INSERT_ONE: return b > 28;
       MODE_INSERT_TWO: return b > 24;
-      MODE_STRIP:      return form == FORM_PRIORITY && b > 4;
       default:         return 1'b0;
     endcase
   endfunction
@@ -364,10 +363,12 @@ package txas_model_pkg;
     longint unsigned  hi_max;
     txas_write_record log[$];
     int               serial_next;
+    bit               sram_enabled;
 
     function new(input int ways);
-      mac_ways    = ways;
-      serial_next = 0;
+      mac_ways     = ways;
+      serial_next  = 0;
+      sram_enabled = 1'b1;
       core_reset();
     endfunction
 
@@ -482,7 +483,11 @@ package txas_model_pkg;
         record.index     = addr[7:0];
         record.new_value = {stage[2], stage[1], stage[0], data};
       end
-      records.push_back(record);
+
+      // In scan mode the SRAM enables are held off, so only flip-flops take the write
+      if (sram_enabled || record.kind == KIND_CLASS) begin
+        records.push_back(record);
+      end
 
       // Tag mode flip-flops of the lane
       if (record.kind == KIND_POLICY) begin
