@@ -198,7 +198,23 @@ ci-equivalence: $(PD_DIR)/5_place.odb
 ci-early: $(PD_DIR)/5_place.odb
 	signoff run signoff/balloch_txas.toml --early $(PD_DIR)/5_place.def --out $(CI_DIR)/early
 
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants,coverage
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+SIGNOFF_DIR := build/signoff/balloch_txas
+
+.PHONY: signoff
+
+# From synthesis to GDS, then the sign-off command and the project's own
+# measurements; a failure of either fails the target, after both have run
+signoff: final
+	@status=0; \
+	signoff run signoff/balloch_txas.toml --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory checks fourstate || status=1; \
+	exit $$status
 
 # ======================================================================
 # Housekeeping
