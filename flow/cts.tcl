@@ -189,7 +189,10 @@ estimate_parasitics -placement
 # Repair at both corners
 # ======================================================================
 
-repair_timing -setup
+# Sizing alone closes setup after the tree. Allowed to buffer, the repair
+# traded upsized gates for about 4,000 more buffers at equal slack. Setup
+# repair on the global routes keeps buffering for what sizing misses.
+repair_timing -setup -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 

@@ -11,8 +11,12 @@ set block [ord::get_db_block]
 # Global placement
 # ======================================================================
 
+# Timing weights the nets but leaves the netlist alone. The placer's own
+# repair passes added some 22,000 inverters and buffers, three in ten
+# cells of the layout, that setup did not need. Slew and load are
+# repaired below, and setup after the tree.
 set place_density 0.65
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 source flow/scan_stitch.tcl
 save_stage 4_global

@@ -122,8 +122,10 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 
 # Hold repair aims this far past the checks, the 50 ps hold of the
 # SRAM inputs included, to cover the step from estimated to extracted
-# wires
-set hold_margin 10
+# wires. At the fast corner extraction shortens the paths from the sch*
+# inputs to their first registers by up to 12 ps against the global
+# route's estimate, and a margin of 10 or 15 ps left 3 to 4 ps there.
+set hold_margin 20
 
 # Synthesis bars the same cells; the scan flops may still be resized
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*}
