@@ -42,10 +42,16 @@ add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch \
   -spacing [expr {$mesh_pitch / 2 - $mesh_width}] -offset 2.7
 
 # The kit's deck wants wider cut spacing than pdngen's default arrays
-# from V6 upward
+# from V6 upward. A stack from M5 to M8 is held to eight rows of cuts,
+# because under a whole mesh strap its M6 pad stands 1.54 um tall
+# against the deck's 0.64 um limit, and V7 overhangs the shorter M6-M7
+# array. Eight rows give a 0.60 um pad and the same count on every cut
+# layer.
+set stack_rows 8
+
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # ======================================================================
@@ -59,7 +65,7 @@ define_pdn_grid -name sram -macro -cells $sram_masters -voltage_domains CORE \
 
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows $stack_rows
 
 pdngen -failed_via_report $build_dir/reports/failed_vias.txt
 
