@@ -1,0 +1,56 @@
+..
+   ----------------------------------------------------------------------
+   006_signoff_pass.rst
+   Whole sign-off run that passed
+   ----------------------------------------------------------------------
+
+====================================
+Run 006: whole sign-off
+====================================
+
+The layout of commit ``bbe7a95`` was rebuilt by ``make final`` from the
+committed scripts, with the scan-enable net names of run 004, the grid fix
+for drc and the repair settings of run 005. The whole sign-off command ran
+on it in both modes in 15 minutes, with ``--record``, and its last line
+was::
+
+    SIGNOFF PASS balloch_txas: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+The main figures of ``build/signoff/balloch_txas/report.json`` are given
+below.
+
+===================================  =====================
+Figure                               Value
+===================================  =====================
+Setup slack, func, SS                +77.8 ps
+Hold slack, func, SS                 +33.1 ps
+Hold slack, func and shift, FF       +11.4 ps
+Setup slack, shift, SS               +722.6 ps
+Clock latency, core_clk, SS          270.2 ps
+Clock skew                           10.7 ps
+Port skew                            4.6 ps
+Clock slew at registers, TT          22.6 ps
+Static IR drop, worst rail           0.98% (6.8 mV)
+Power, workload                      100.1 mW (69.2 mW SRAM)
+Placed cells                         56,042
+Mutants caught, all and control      28 of 30, 19 of 20
+Coverage, lines and branches         99.87%, 99.71%
+drc markers judged                   0
+Router markers                       0
+===================================  =====================
+
+The sign-off printed these notes, which limit what the figures show.
+
+- Paths that touch the SRAMs are estimates, because their timing views are
+  typical only. The grade derate of 1.144 and 0.90 covers that view.
+- The power of the SRAMs is the 3 mW a macro that the specification
+  assumes, so power and IR drop are estimates.
+- drc ran the deck on 92 of the die's 456 windows of 10 um. Runs with three
+  other seeds on the layout that first carried the grid fix found no marker
+  either. The rest of the die was not checked by the deck.
+- lvs takes the SRAMs as black boxes with their LEF pins, and ASAP7 has no
+  LVS deck, so the GDS's metal and vias were traced to the cells' pins and
+  no device was extracted.
+- Power activity comes from a run without cell delays, so glitch power is
+  left out.
