@@ -54,3 +54,21 @@ The sign-off printed these notes, which limit what the figures show.
   no device was extracted.
 - Power activity comes from a run without cell delays, so glitch power is
   left out.
+
+The project's own measurements ran on the same layout with ``make checks``
+and ``make fourstate``, and every one passed. The per-layer clock wiring
+report (``build/checks/clock_layers.txt``) summed the clock nets as below,
+in um. "Access" is wire below M6 within 1.0 um of a pin of the net, and
+"Stray" is any other wire below M6.
+
+::
+
+  Level   Nets   Vias     M2      M3      M4     M5     M6      M7      Access  Stray
+  upper    123   4201     8.0     8.3    15.3    7.9  1836.7  2294.4    39.4     0.0
+  leaf     417  31977  3840.4  5812.5  2164.7  272.1   232.7   264.5  11941.2   148.4
+
+The other results were SLVT 0.7% of 56,042 cells, a worst clock-tree slew
+of 35.3 ps at SS (26.3 ps at FF, 29.1 ps at TT, the same in both modes) over
+13,203 tree pins, all 16 chains shifting with no wrong bit, no unknown
+control output after reset, and the abstract on the agreed outline with
+every pin on its edge.
