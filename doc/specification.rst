@@ -696,7 +696,8 @@ Clock tree, repair and hold buffers                             6,000 to 10,000
 Total, estimate at 8 ways             14,550                    44,200 to 48,200
 Synthesis at RTL freeze, 8 ways       12,104                    39,495
 Synthesis at RTL freeze, 7 ways       12,101                    39,210
-Layout at RTL freeze, 8 ways          12,104                    69,615
+Layout of run 003                     12,104                    69,615
+Layout of run 006                     12,104                    56,042
 ====================================  ========================  ================
 
 The lanes include the slices, parser, holding pipeline, verdict FIFO and
@@ -705,11 +706,12 @@ estimate's logic (38,200), and a way moves it by about 285 cells, so
 ``MAC_WAYS`` stays at 8. Each way removed would also take one
 ``fakeram_256x64`` (702 um2) out of the macro area.
 
-The layout of run 003 holds 30,000 cells more than synthesis, against the
-6,000 to 10,000 of the estimate. Of the cells that layout added, 26,300 are
-buffers and inverter pairs from timing repair, 1,900 hold buffers and 540
-clock buffers. The count is an estimate, and the design is neither padded
-nor cut to meet it.
+The layout of run 003 held 30,000 cells more than synthesis, against the
+6,000 to 10,000 of the estimate, and 26,300 of them came from timing repair
+that the design no longer needed. Run 006 holds 16,500 more than synthesis:
+11,347 buffers that repair the 80 ps transition limit at placement, 3,315
+hold buffers, 1,388 port and scan-enable buffers and 517 clock buffers. The
+count is an estimate, and the design is neither padded nor cut to meet it.
 
 11 Own measurements
 ===================
