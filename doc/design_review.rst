@@ -24,7 +24,7 @@ specification.
 #     Failing case                            Severity  Fix                                     Test or run
 ====  ======================================  ========  ======================================  ==========================
 R1    The MAC holds ``mac*_tready`` low for   serious   ``mac*_tready`` drives the load         ``+test=backpressure``,
-      one cycle. A registered copy of it                enables and skid select of the output   placement timing report
+      one cycle. A registered copy of it                enables and skid select of the output   run 007 timing report
       acts one edge late, so the refused                slice through a buffer tree. The lane   from ``mac*_tready``
       beat is overwritten, or every beat is             behind the slice sees a registered
       held for two cycles.                              stall.
@@ -71,12 +71,12 @@ R8    A two-beat frame followed by a          serious   Behind the input skid, f
       the skid releases one-beat frames back            first beat only with a verdict at the   rewrite
       to back, and the verdict of the second            head of the verdict FIFO.
       comes after its first beat.
-R9    An RVT ICGx4 drives an SRAM clock pin   minor     Each SRAM clock pin is driven by an     clock slew report at every
+R9    An RVT ICGx4 drives an SRAM clock pin   minor     Each SRAM clock pin is driven by an     run 007 clock slew report
       of 25 fF with about 28 fF of wire, and            LVT gate of the ICGx8DC class, or by a  corner, all 21 SRAM clock
       gives 106 ps of slew at SS, against               gate and a buffer, within about 20 um   pins
       the 50 ps limit. An RVT ICGx8DC gives             of the pin.
       55 ps and an LVT ICGx8DC 45 ps.
-R10   A derate on the SRAM cells replaces     minor     The SRAM cells are derated by 1.144     placement timing report
+R10   A derate on the SRAM cells replaces     minor     The SRAM cells are derated by 1.144     run 007 timing report
       the global 1.092. A derate of 1.10                late and 0.90 early.                    through an SRAM read arc,
       alone drops the aging term and times                                                      about 249 ps
       the read arc at 218 x 1.10 = 240 ps in
@@ -85,7 +85,7 @@ R11   The plan placed macros along the north  minor     Pins stand in one segmen
       edge, where the register port has its             interface, the north segment at the     boxes against every pin
       pins, and also kept every pin edge                northwest corner, and no macro stands   segment
       free of macros.                                   in front of a segment.
-R12   The plan gave 570 ps to every stream    minor     The block specification, section 6.3,   placement timing report
+R12   The plan gave 570 ps to every stream    minor     The block specification, section 6.3,   run 007 timing report
       input and 620 ps to every output.                 gives the time inside the block and     for each port group at SS
       ``sch*_tready`` is an output on the               the structure of each port group.
       400 ps side, and ``mac*_tready`` an
