@@ -72,8 +72,8 @@ R8    A two-beat frame followed by a          serious   Behind the input skid, f
       to back, and the verdict of the second            head of the verdict FIFO.
       comes after its first beat.
 R9    An RVT ICGx4 drives an SRAM clock pin   minor     Each SRAM clock pin is driven by an     run 007 clock slew report
-      of 25 fF with about 28 fF of wire, and            LVT gate of the ICGx8DC class, or by a  corner, all 21 SRAM clock
-      gives 106 ps of slew at SS, against               gate and a buffer, within about 20 um   pins
+      of 25 fF with about 28 fF of wire, and            LVT gate of the ICGx8DC class, or by a  at every corner, all 21
+      gives 106 ps of slew at SS, against               gate and a buffer, within about 20 um   SRAM clock pins
       the 50 ps limit. An RVT ICGx8DC gives             of the pin.
       55 ps and an LVT ICGx8DC 45 ps.
 R10   A derate on the SRAM cells replaces     minor     The SRAM cells are derated by 1.144     run 007 timing report
