@@ -72,3 +72,9 @@ of 35.3 ps at SS (26.3 ps at FF, 29.1 ps at TT, the same in both modes) over
 13,203 tree pins, all 16 chains shifting with no wrong bit, no unknown
 control output after reset, and the abstract on the agreed outline with
 every pin on its edge.
+
+``make signoff`` then ran from a clean checkout of commit ``bc8a1d9`` in one
+call. It rebuilt synthesis to GDS, gave the same figures, passed the record
+check against ``runs/signoff.csv`` and ended in ``SIGNOFF PASS``, and the
+own measurements passed again. The lock check was not applicable in that
+checkout, which had no lock folder beside it.
