@@ -46,9 +46,13 @@ The sign-off printed these notes, which limit what the figures show.
   typical only. The grade derate of 1.144 and 0.90 covers that view.
 - The power of the SRAMs is the 3 mW a macro that the specification
   assumes, so power and IR drop are estimates.
-- drc ran the deck on 92 of the die's 456 windows of 10 um. Runs with three
-  other seeds on the layout that first carried the grid fix found no marker
-  either. The rest of the die was not checked by the deck.
+- drc ran the deck on 92 of the die's 456 windows of 10 um. Seeds 0 to 6
+  on a byte-identical GDS found no marker, over 213 of the 393 windows
+  outside the notch. The flow's KLayout deck on the whole die, with the GDS
+  cut to M4 and above, found only stock rules, and reported 4,953 M6.W.2
+  markers on the old grid as a control. It does not report V7.M7.EN.1, so
+  for that rule the windows that no draw reached are unchecked. Every stack
+  of the new grid has as many V7 cuts as V6 cuts.
 - lvs takes the SRAMs as black boxes with their LEF pins, and ASAP7 has no
   LVS deck, so the GDS's metal and vias were traced to the cells' pins and
   no device was extracted.
