@@ -73,3 +73,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# Outline fixed at RTL freeze: 232.74 x 185.76 um bounding box, 5:4, from
+# 52% starting utilization of the L-shaped core
+[[goal]]
+figure = "die_area_um2"
+max = 43234
