@@ -87,11 +87,14 @@ set core_outline [list \
   [expr {$notch_x - $margin}] [expr {$die_height - $margin}] \
   $margin [expr {$die_height - $margin}]]
 
-# Die and core are L-shaped polygons, and the rows follow the core, so
-# the notch needs no placement blockage. The database keeps only the
-# core's bounding box, so a tool's core area includes the notch.
+# The router takes whatever part of the bounding box lies outside a
+# polygonal die for an obstruction on every layer, and that obstruction
+# abuts the notch edges, so each pin on them would draw a short and an
+# end-of-line marker. The die is therefore the bounding box, and the
+# notch is closed by the obstructions below. The core is the L, and the
+# rows follow it, so the notch needs no placement blockage.
 initialize_floorplan \
-  -die_area  $die_outline \
+  -die_area  [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] \
   -core_area $core_outline \
   -site      asap7sc7p5t
 
@@ -99,8 +102,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The notch belongs to the MAC FIFOs and is closed to routing on every
-# layer, also for a tool that reads only the bounding box. The
-# obstruction stands off the notch edges by the pins' spacing.
+# layer. The obstruction is wide metal to the router, so it stands off
+# the notch edges by more than the 0.072 um that the spacing tables ask
+# between wide and minimum-width wires.
 set notch_gap 0.08
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
@@ -108,7 +112,9 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
 }
 
-# Kept in the database for the floorplan check
+# Kept in the database for the later stages and the checks
+odb::dbIntProperty_create $block notch_x [expr {round($notch_x * $dbu)}]
+odb::dbIntProperty_create $block notch_y [expr {round($notch_y * $dbu)}]
 odb::dbDoubleProperty_create $block netlist_cell_area_um2  $cell_area
 odb::dbDoubleProperty_create $block netlist_macro_area_um2 $macro_area
 

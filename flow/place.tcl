@@ -103,17 +103,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The database keeps the core as its bounding box: the notch, found at
-# the die's inner corner, is taken off
+# The database keeps the core as its bounding box, so the notch is
+# taken off
 set die_box [$block getDieArea]
 set core    [$block getCoreArea]
-foreach point [[$block getDieAreaPolygon] getPoints] {
-  lassign $point x y
-  if {$x != [$die_box xMin] && $x != [$die_box xMax] && $y != [$die_box yMin] && $y != [$die_box yMax]} {
-    set notch_x $x
-    set notch_y $y
-  }
-}
+lassign [notch_corner] notch_x notch_y
 set margin [expr {[$core xMin] - [$die_box xMin]}]
 set core_area [expr {(double([$core dx]) * [$core dy]
   - double([$core xMax] - $notch_x + $margin) * ([$core yMax] - $notch_y + $margin)) / ($dbu * $dbu)}]

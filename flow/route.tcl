@@ -76,46 +76,29 @@ if {$step eq "detailed"} {
   set drc_report $build_dir/reports/route_drc.rpt
   detailed_route -output_drc $drc_report -verbose 1
 
-  # The router takes the die's notch for an obstruction, so every pin on
-  # a notch edge abuts it and draws two markers (short, end of line)
-  # that no wire can mend. Sign-off's routing check, on the kit's rules,
-  # finds none there. Those markers are counted apart, and any other
-  # fails the stage.
-  set die [$block getDieArea]
-  foreach point [[$block getDieAreaPolygon] getPoints] {
-    lassign $point x y
-    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
-      set notch_x [expr {double($x) / [$block getDefUnits]}]
-      set notch_y [expr {double($y) / [$block getDefUnits]}]
-    }
-  }
-  set at_notch 0
-  set others   {}
+  # Every marker fails the stage
+  set markers {}
   set report [open $drc_report]
   while {[gets $report line] >= 0} {
     if {[regexp {violation type: (.*)} $line -> kind]} continue
     if {[regexp {srcs: (.*)} $line -> sources]} continue
-    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
-          $line -> x0 y0 x1 y1 layer]} continue
-    set on_vertical   [expr {abs($x0 - $notch_x) < 0.005 && abs($x1 - $notch_x) < 0.005 && $y0 >= $notch_y - 0.005}]
-    set on_horizontal [expr {abs($y0 - $notch_y) < 0.005 && abs($y1 - $notch_y) < 0.005 && $x0 >= $notch_x - 0.005}]
-    if {[string match *obstruction* $sources] && ($on_vertical || $on_horizontal)} {
-      incr at_notch
-    } else {
-      lappend others "$kind $layer ($x0, $y0) $sources"
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+          $line -> x0 y0 x1 y1 layer]} {
+      lappend markers "$kind $layer ($x0, $y0) $sources"
+    } elseif {[string trim $line] ne ""} {
+      error "unread line in $drc_report: $line"
     }
   }
   close $report
 
   set summary [open $build_dir/reports/route_summary.txt w]
-  puts $summary [format "%-32s %8d" "router markers at notch pins" $at_notch]
-  puts $summary [format "%-32s %8d" "other router markers" [llength $others]]
-  foreach marker [lrange $others 0 19] {
+  puts $summary [format "%-32s %8d" "router markers" [llength $markers]]
+  foreach marker [lrange $markers 0 19] {
     puts $summary "  $marker"
   }
   close $summary
-  if {[llength $others]} {
-    error "[llength $others] routing violations, first: [lindex $others 0]"
+  if {[llength $markers]} {
+    error "[llength $markers] routing violations, first: [lindex $markers 0]"
   }
 
   check_antennas -report_file $build_dir/reports/route_antenna.txt

@@ -162,19 +162,29 @@ proc check_supplies {} {
   }
 }
 
+# Inner corner of the L in database units, as the floorplan kept it
+proc notch_corner {} {
+  set block [ord::get_db_block]
+  set corner {}
+  foreach name {notch_x notch_y} {
+    set property [odb::dbIntProperty_find $block $name]
+    if {$property eq "NULL"} {
+      error "the database holds no $name from the floorplan"
+    }
+    lappend corner [$property getValue]
+  }
+  return $corner
+}
+
 # Every macro fixed inside the L core, none overlapping another
 proc check_macros {} {
   set block [ord::get_db_block]
   set die   [$block getDieArea]
   set core  [$block getCoreArea]
   set margin [expr {[$core xMin] - [$die xMin]}]
-  foreach point [[$block getDieAreaPolygon] getPoints] {
-    lassign $point x y
-    if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
-      set notch_x [expr {$x - $margin}]
-      set notch_y [expr {$y - $margin}]
-    }
-  }
+  lassign [notch_corner] notch_x notch_y
+  set notch_x [expr {$notch_x - $margin}]
+  set notch_y [expr {$notch_y - $margin}]
   set macros [lmap inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set inst

@@ -77,24 +77,38 @@ proc box_of {object} {
 # Outline
 # ======================================================================
 
-set die_points [[$block getDieAreaPolygon] getPoints]
+# The die is the L's bounding box, and the floorplan keeps the inner
+# corner of the L; rows and the notch obstructions follow it
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set width  [$die dx]
 set height [$die dy]
+set die_points [[$block getDieAreaPolygon] getPoints]
 set notch_x ""
-foreach point $die_points {
-  lassign $point x y
-  if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
-    set notch_x $x
-    set notch_y $y
+set notch_y ""
+foreach name {notch_x notch_y} {
+  set property [odb::dbIntProperty_find $block $name]
+  if {$property ne "NULL"} {
+    set $name [$property getValue]
   }
 }
-set is_l [expr {[llength $die_points] == 6 && $notch_x ne ""}]
-finding outline $is_l "die has [llength $die_points] corners, [expr {$is_l ? {one inner corner} : {no single inner corner}}]"
+set is_l [expr {[llength $die_points] == 4 && $notch_x ne "" && $notch_y ne ""
+                && $notch_x > [$die xMin] && $notch_x < [$die xMax]
+                && $notch_y > [$die yMin] && $notch_y < [$die yMax]}]
+finding outline $is_l "die of [llength $die_points] corners, [expr {$is_l ? {notch corner inside it} : {no notch corner inside a rectangle}}]"
 if {!$is_l} {
   error "the outline is not an L, so no further check applies"
 }
+
+# No row reaches into the notch
+set rows_in_notch 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] > $notch_x && [$box yMax] > $notch_y} {
+    incr rows_in_notch
+  }
+}
+finding outline [expr {$rows_in_notch == 0}] "$rows_in_notch rows in the notch"
 
 set aspect      [expr {double($height) / $width}]
 set notch_width [expr {double([$die xMax] - $notch_x) / $width}]
@@ -104,9 +118,7 @@ finding outline [expr {abs($aspect - $aspect_target) <= $outline_tolerance * $as
 finding outline [expr {abs($notch_width - $notch_share_x) <= $outline_tolerance
                        && abs($notch_depth - $notch_share_y) <= $outline_tolerance}] \
   [format "notch %.3f of the width by %.3f of the height, at the northeast" $notch_width $notch_depth]
-finding outline [expr {$notch_x > [$die xMin] && $notch_y > [$die yMin]
-                       && [lsearch -exact $die_points [list [$die xMax] [$die yMax]]] < 0}] \
-  "notch corner at ([format %.2f [um $notch_x]], [format %.2f [um $notch_y]])"
+puts [format "      outline        notch corner at (%.2f, %.2f)" [um $notch_x] [um $notch_y]]
 
 # Core: the die inset by the core margin, less the notch
 set margin_x [expr {[$core xMin] - [$die xMin]}]
