@@ -190,9 +190,11 @@ estimate_parasitics -placement
 # ======================================================================
 
 # Sizing alone closes setup after the tree. Allowed to buffer, the repair
-# traded upsized gates for about 4,000 more buffers at equal slack. Setup
-# repair on the global routes keeps buffering for what sizing misses.
-repair_timing -setup -skip_buffering
+# traded upsized gates for about 4,000 more buffers at equal slack, and
+# -skip_buffering did not stop that once a few ends still missed after
+# sizing, so the moves are named. Setup repair on the global routes keeps
+# buffering for what sizing misses.
+repair_timing -setup -sequence {size swap vt_swap}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
