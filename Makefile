@@ -36,7 +36,9 @@ INPUTS_6_cts       := $(PD_DIR)/5_place.odb $(STAGE_SETUP) \
 INPUTS_7_grt       := $(PD_DIR)/6_cts.odb $(STAGE_SETUP) $(PNR_HOOKS) \
                       flow/route.tcl flow/reports.tcl
 INPUTS_8_route     := $(PD_DIR)/7_grt.odb $(STAGE_SETUP) $(PNR_HOOKS) flow/route.tcl
-INPUTS_9_final     := $(PD_DIR)/8_route.odb $(STAGE_SETUP) \
+INPUTS_9_eco       := $(PD_DIR)/8_route.odb $(STAGE_SETUP) \
+                      flow/eco.tcl flow/reports.tcl
+INPUTS_9_final     := $(PD_DIR)/9_eco.odb $(STAGE_SETUP) \
                       flow/final.tcl flow/reports.tcl
 
 $(PD_DIR)/%.key: $$(INPUTS_$$*) FORCE
@@ -88,7 +90,7 @@ place: $(PD_DIR)/5_place.odb $(PD_DIR)/place.png
 # Clock tree, routing, final layout
 # ======================================================================
 
-.PHONY: cts grt route final
+.PHONY: cts grt route eco final
 
 KLAYOUT     ?= klayout
 SRAM_VIEWS  := fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_128x64
@@ -100,6 +102,9 @@ grt: $(PD_DIR)/7_grt.odb $(PD_DIR)/grt_congestion.png
 	@cat $(PD_DIR)/reports/grt_summary.txt
 
 route: $(PD_DIR)/8_route.odb
+
+eco: $(PD_DIR)/9_eco.odb
+	@cat $(PD_DIR)/reports/eco.txt
 
 final: $(PD_DIR)/final.gds $(PD_DIR)/final.png $(PD_DIR)/grt_congestion.png
 	@cat $(PD_DIR)/reports/final_summary.txt
@@ -114,8 +119,15 @@ $(PD_DIR)/8_route.odb: $(PD_DIR)/8_route.key
 	$(call run_stage,flow/route.tcl,$(PD_DIR)/7_grt.odb,8_route,ROUTE_STEP=detailed)
 	@cat $(PD_DIR)/reports/route_summary.txt
 
+# The ECO extracts in a session of its own, because a session that
+# extracts cannot write the routed layout intact
+$(PD_DIR)/9_eco.odb: $(PD_DIR)/9_eco.key
+	$(call run_stage,flow/eco.tcl,$(PD_DIR)/8_route.odb,9_eco_extract,ECO_STEP=extract)
+	$(call run_stage,flow/eco.tcl,$(PD_DIR)/8_route.odb,9_eco,ECO_STEP=repair)
+	@sed -n '1,/^$$/p' $(PD_DIR)/reports/eco.txt
+
 $(PD_DIR)/9_final.odb: $(PD_DIR)/9_final.key
-	$(call run_stage,flow/final.tcl,$(PD_DIR)/8_route.odb,9_final)
+	$(call run_stage,flow/final.tcl,$(PD_DIR)/9_eco.odb,9_final)
 
 # The names that the sign-off configuration reads
 $(PD_DIR)/final.def $(PD_DIR)/final.v: $(PD_DIR)/9_final.odb ;
