@@ -23,8 +23,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 
 # Scan mode: reset synchronizers bypassed, SRAM enables held off
 set_case_analysis 1 [get_ports scan_mode]
-# Shift: chains load from scan_in and clock gates are held open
-set_case_analysis 1 [get_ports scan_en]
 
 # ======================================================================
 # Grade set-up
@@ -53,6 +51,15 @@ set core_scan_in  [get_ports {scan_in[14:0]}]
 set core_scan_out [get_ports {scan_out[14:0]}]
 set mgmt_scan_in  [get_ports {scan_in[15]}]
 set mgmt_scan_out [get_ports {scan_out[15]}]
+
+# The tester switches scan_en between shift and capture, so it is timed
+# as a signal of both test clocks rather than held. Its change must reach
+# every scan flip-flop and every clock gate's test enable within one test
+# cycle, with the scan inputs' budget.
+set_input_delay  {*}$core_outside -max 2000 [get_ports scan_en]
+set_input_delay  {*}$core_outside -min    0 [get_ports scan_en]
+set_input_delay  {*}$mgmt_outside -max 2000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$mgmt_outside -min    0 -add_delay [get_ports scan_en]
 
 set_input_delay  {*}$core_outside -max 2000 $core_scan_in
 set_input_delay  {*}$core_outside -min    0 $core_scan_in
