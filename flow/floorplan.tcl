@@ -87,26 +87,34 @@ set core_outline [list \
   [expr {$notch_x - $margin}] [expr {$die_height - $margin}] \
   $margin [expr {$die_height - $margin}]]
 
-# The router takes whatever part of the bounding box lies outside a
-# polygonal die for an obstruction on every layer, and that obstruction
-# abuts the notch edges, so each pin on them would draw a short and an
-# end-of-line marker. The die is therefore the bounding box, and the
-# notch is closed by the obstructions below. The core is the L, and the
-# rows follow it, so the notch needs no placement blockage.
+# Die and core are L-shaped polygons, and the rows follow the core, so
+# the notch needs no placement blockage. The database keeps only the
+# core's bounding box, so a tool's core area includes the notch.
 initialize_floorplan \
-  -die_area  [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] \
+  -die_area  $die_outline \
   -core_area $core_outline \
   -site      asap7sc7p5t
 
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# For the polygonal die the floorplan draws an obstruction over the
+# notch on every layer, flush with the notch edges. On the routing
+# layers it abuts each notch pin's end, and the router then draws a
+# short and an end-of-line marker at every pin, so those are removed.
+# The obstructions of the other layers keep implants and wells out.
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getType] eq "ROUTING"} {
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 # The notch belongs to the MAC FIFOs and is closed to routing on every
 # layer. The obstruction is wide metal to the router, so it stands off
 # the notch edges by more than the 0.072 um that the spacing tables ask
 # between wide and minimum-width wires.
 set notch_gap 0.08
-foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 Pad} {
   odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
     [expr {round(($notch_x + $notch_gap) * $dbu)}] [expr {round(($notch_y + $notch_gap) * $dbu)}] \
     [expr {round($die_width * $dbu)}] [expr {round($die_height * $dbu)}]
