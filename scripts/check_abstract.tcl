@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 
 set lef_path $::env(CHECK_LEF)
+set tech_lef $::env(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 set file [open $lef_path]
 set lef [read $file]
 close $file
@@ -232,6 +233,43 @@ dict for {segment rule} $segments {
   }
   finding pins [expr {$count > 0 && [llength $misplaced] == 0}] \
     "$segment: $count pins on the $edge edge ($stretch), [llength $misplaced] off it[expr {[llength $misplaced] ? ", first [lindex $misplaced 0]" : ""}]"
+}
+
+# Each pin is reached from outside: no obstruction of its layer covers
+# it or stands closer than that layer's widest spacing
+source [file join [file dirname [info script]] layer_spacing.tcl]
+set clearances [layer_clearances $tech_lef]
+set by_layer {}
+foreach {name obstruction} $obstructions {
+  dict lappend by_layer $name $obstruction
+}
+dict for {segment rule} $segments {
+  set patterns [lindex $rule 0]
+  set count 0
+  set blocked {}
+  dict for {pin entry} $pins {
+    set match 0
+    foreach pattern $patterns {
+      if {[string match $pattern $pin]} {
+        set match 1
+      }
+    }
+    if {!$match} continue
+    incr count
+    foreach {layer rect} [dict get $entry shapes] {
+      set gap [expr {[dict get $clearances $layer] - $snap}]
+      lassign $rect x0 y0 x1 y1
+      set reach [list [expr {$x0 - $gap}] [expr {$y0 - $gap}] [expr {$x1 + $gap}] [expr {$y1 + $gap}]]
+      foreach obstruction [expr {[dict exists $by_layer $layer] ? [dict get $by_layer $layer] : {}}] {
+        if {[overlaps $obstruction $reach]} {
+          lappend blocked "$pin ($layer, obstruction [format {%.3f %.3f %.3f %.3f} {*}$obstruction])"
+          break
+        }
+      }
+    }
+  }
+  finding access [expr {$count > 0 && [llength $blocked] == 0}] \
+    "$segment: $count pins, [llength $blocked] blocked[expr {[llength $blocked] ? ", first [lindex $blocked 0]" : ""}]"
 }
 
 set strays {}
