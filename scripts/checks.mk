@@ -185,19 +185,41 @@ VIEW_NAME := balloch_txas
 VIEW_KEY  := $(VIEWS_DIR)/work/layout.key
 
 # The views follow the layout they were written from; the key changes
-# when another database is named or the database is rewritten
+# when another database is named or its content changes
 $(VIEW_KEY): checks-layout-changed
 	$(call need,$(CHECK_DB))
 	@mkdir -p $(@D)
-	@echo "$(abspath $(CHECK_DB)) $$(stat -c %Y $(CHECK_DB) 2>/dev/null)" > $@.new
+	@sha256sum $(CHECK_DB) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 VIEW_LIBS := $(CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.lib)
 VIEW_SPEF := $(CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.spef)
 VIEW_SDC  := $(MODES:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.sdc)
 
-views: $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEW_LIBS) $(VIEW_SPEF) \
-       $(VIEW_SDC) $(VIEWS_DIR)/$(VIEW_NAME).gds
-	@ls -l $^
+VIEW_FILES := $(VIEWS_DIR)/$(VIEW_NAME).gds $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v \
+              $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_SDC) $(VIEWS_DIR)/grade.tcl $(VIEWS_DIR)/clock_wiring.txt
+
+views: $(VIEWS_DIR)/MANIFEST.txt
+	@cat $<
+
+# The list names the commit whose files built the views, and says so
+# when the working tree differed from it
+$(VIEWS_DIR)/MANIFEST.txt: $(VIEW_FILES)
+	@{ echo "Balloch-TXAS hand-off views"; \
+	   echo "Commit   $$(git rev-parse --short HEAD 2>/dev/null || echo unknown)$$(git diff --quiet HEAD -- 2>/dev/null || echo ', with uncommitted changes')"; \
+	   echo "Layout   $(CHECK_DB)"; \
+	   echo "Written  by make views"; echo; \
+	   cd $(VIEWS_DIR) && for file in $(notdir $^); do \
+	     printf "%-28s %12s  %s\n" $$file $$(stat -c %s $$file) $$(sha256sum $$file | cut -c1-16); \
+	   done; } > $@
+
+$(VIEWS_DIR)/grade.tcl: constraints/grade.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/clock_wiring.txt: $(VIEW_KEY) scripts/clock_layers.tcl
+	@mkdir -p $(VIEWS_DIR)/work
+	@CHECK_DB=$(CHECK_DB) CHECK_REPORT=$@ $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_layers.tcl \
+	  > $(VIEWS_DIR)/work/clock_wiring.log 2>&1 || { tail -5 $(VIEWS_DIR)/work/clock_wiring.log; exit 1; }
 
 $(VIEWS_DIR)/$(VIEW_NAME).lef: $(VIEW_KEY) scripts/write_abstract.tcl
 	@mkdir -p $(VIEWS_DIR)/work
@@ -226,9 +248,10 @@ $(VIEWS_DIR)/$(VIEW_NAME)_%.lib $(VIEWS_DIR)/$(VIEW_NAME)_%.spef &: $(VIEW_KEY) 
 	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/write_timing_views.tcl \
 	  > $(VIEWS_DIR)/work/timing_$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/work/timing_$*.log; exit 1; }
 
-$(VIEWS_DIR)/$(VIEW_NAME)_%.sdc: $(VIEW_KEY) $(VIEWS_DIR)/$(VIEW_NAME)_SS.spef \
-    constraints/balloch_txas_%.sdc constraints/grade.tcl scripts/write_mode_sdc.tcl
-	@VIEW_DB=$(CHECK_DB) VIEW_MODE=$* VIEW_DIR=$(VIEWS_DIR) VIEW_SPEF=$(VIEWS_DIR)/$(VIEW_NAME)_SS.spef \
+$(VIEWS_DIR)/$(VIEW_NAME)_%.sdc: $(VIEW_KEY) $(VIEWS_DIR)/$(VIEW_NAME)_SS.spef $(VIEWS_DIR)/$(VIEW_NAME)_FF.spef \
+    constraints/balloch_txas_%.sdc constraints/grade.tcl scripts/write_mode_sdc.tcl scripts/corner_views.tcl
+	@VIEW_DB=$(CHECK_DB) VIEW_MODE=$* VIEW_DIR=$(VIEWS_DIR) \
+	  VIEW_SPEF_SS=$(VIEWS_DIR)/$(VIEW_NAME)_SS.spef VIEW_SPEF_FF=$(VIEWS_DIR)/$(VIEW_NAME)_FF.spef \
 	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/write_mode_sdc.tcl \
 	  > $(VIEWS_DIR)/work/sdc_$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/work/sdc_$*.log; exit 1; }
 
@@ -297,6 +320,7 @@ checks-fail-cases: $(CELL_MODELS) $(VIEWS_DIR)/$(VIEW_NAME).lef
 	done
 	$(call expect_failure,tests/cases/abstract_notch_blocked.tcl,$(CHECKS_DIR)/cases/abstract_notch_blocked.log,$$(cat $(CHECKS_DIR)/cases/abstract_notch_blocked.status))
 	$(call expect_failure,tests/cases/abstract_pin_on_north.tcl,$(CHECKS_DIR)/cases/abstract_pin_on_north.log,$$(cat $(CHECKS_DIR)/cases/abstract_pin_on_north.status))
+	$(call expect_failure,tests/cases/abstract_notch_pin_blocked.tcl,$(CHECKS_DIR)/cases/abstract_notch_pin_blocked.log,$$(cat $(CHECKS_DIR)/cases/abstract_notch_pin_blocked.status))
 
 # ======================================================================
 # Review reports
