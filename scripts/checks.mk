@@ -192,11 +192,13 @@ $(VIEW_KEY): checks-layout-changed
 	@sha256sum $(CHECK_DB) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 VIEW_LIBS := $(CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.lib)
+EARLY_LIBS := $(CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%_early.lib)
 VIEW_SPEF := $(CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.spef)
 VIEW_SDC  := $(MODES:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.sdc)
 
 VIEW_FILES := $(VIEWS_DIR)/$(VIEW_NAME).gds $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v \
-              $(VIEW_LIBS) $(VIEW_SPEF) $(VIEW_SDC) $(VIEWS_DIR)/grade.tcl $(VIEWS_DIR)/clock_wiring.txt
+              $(VIEW_LIBS) $(EARLY_LIBS) $(VIEW_SPEF) $(VIEW_SDC) $(VIEWS_DIR)/grade.tcl \
+              $(VIEWS_DIR)/clock_wiring.txt
 
 views: $(VIEWS_DIR)/MANIFEST.txt
 	@cat $<
@@ -240,8 +242,12 @@ $(VIEWS_DIR)/work/$(VIEW_NAME)_model.sdc: constraints/balloch_txas_func.sdc
 	@grep -q '^set_driving_cell' $< || { echo "$< has no set_driving_cell line to take out"; exit 1; }
 	@grep -v '^set_driving_cell' $< > $@
 
+# Each corner's late model, its early copy and its SPEF come from one run
+$(EARLY_LIBS): $(VIEWS_DIR)/$(VIEW_NAME)_%_early.lib: $(VIEWS_DIR)/$(VIEW_NAME)_%.lib ;
+
 $(VIEWS_DIR)/$(VIEW_NAME)_%.lib $(VIEWS_DIR)/$(VIEW_NAME)_%.spef &: $(VIEW_KEY) \
-    $(VIEWS_DIR)/work/$(VIEW_NAME)_model.sdc scripts/write_timing_views.tcl scripts/corner_views.tcl
+    $(VIEWS_DIR)/work/$(VIEW_NAME)_model.sdc scripts/write_timing_views.tcl scripts/corner_views.tcl \
+    scripts/derate_model.tcl constraints/grade.tcl
 	@mkdir -p $(VIEWS_DIR)/work
 	@VIEW_DB=$(CHECK_DB) VIEW_CORNER=$* VIEW_DIR=$(VIEWS_DIR) \
 	  VIEW_SDC=$(VIEWS_DIR)/work/$(VIEW_NAME)_model.sdc \

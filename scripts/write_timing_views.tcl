@@ -37,46 +37,21 @@ set model $folder/${name}_$corner.lib
 write_timing_model -library_name ${name}_$corner $model
 
 # ======================================================================
-# Reset arcs
+# Grade derates and reset bounds
 # ======================================================================
 
-# The model keeps no set_max_delay, so a reset port's arcs are clocked
-# checks against each clock that its registers use. The core reset also
-# clears the first flip-flop of the core-ready synchronizer on mgmt_clk,
-# where the 4 ns period would give it four times its 1 ns bound. Its
-# setup arcs against a clock longer than the bound are shortened by the
-# difference, so that the model is never looser than the block.
+# The core reset also clears the first flip-flop of the core-ready
+# synchronizer on mgmt_clk, where the 4 ns period would give it four
+# times its 1 ns bound
 set reset_bounds {core_rst_n 1000 mgmt_rst_n 4000}
-
-set file [open $model]
-set lines [split [read $file] \n]
-close $file
-set pin ""
-set related ""
-set shift 0
-set shifted 0
-set output {}
-foreach line $lines {
-  if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin]} {
-    set shift 0
-  } elseif {[regexp {^\s*timing\s*\(\s*\)} $line]} {
-    set shift 0
-  } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?\s*;} $line -> related]} {
-  } elseif {[regexp {^\s*timing_type\s*:\s*(\S+)\s*;} $line -> type]} {
-    if {[dict exists $reset_bounds $pin] && [string match setup_* $type]} {
-      set period [get_property [get_clocks $related] period]
-      set shift [expr {max(0.0, $period - [dict get $reset_bounds $pin])}]
-      if {$shift > 0} {
-        incr shifted
-      }
-    }
-  } elseif {$shift > 0 && [regexp {^(\s*(?:values\()?)"([-0-9.,eE ]+)"(.*)$} $line -> head body tail]} {
-    set numbers [lmap value [split $body ,] {format %.2f [expr {[string trim $value] + $shift}]}]
-    set line "$head\"[join $numbers ,]\"$tail"
-  }
-  lappend output $line
+set periods {}
+foreach clock {core_clk mgmt_clk} {
+  dict set periods $clock [get_property [get_clocks $clock] period]
 }
-set file [open $model w]
-puts -nonewline $file [join $output \n]
-close $file
-puts "model: $shifted reset setup arcs shortened to their set_max_delay bound"
+
+source scripts/derate_model.tcl
+set bare $folder/work/${name}_${corner}_bare.lib
+file rename -force $model $bare
+set counts [derate_model $bare $model $folder/${name}_${corner}_early.lib \
+  constraints/grade.tcl $reset_bounds $periods]
+puts "model: $counts"
