@@ -5,6 +5,7 @@
 
 include tools/tools.mk
 include scripts/checks.mk
+include scripts/reports.mk
 
 .DEFAULT_GOAL := place
 SHELL := /bin/bash
@@ -220,12 +221,13 @@ SIGNOFF_DIR := build/signoff/balloch_txas
 
 .PHONY: signoff
 
-# From synthesis to GDS, then the sign-off command and the project's own
-# measurements; a failure of either fails the target, after both have run
+# From synthesis to GDS with the ECO, then the sign-off command with the
+# release bars and the project's own measurements and closure reports;
+# a failure of either fails the target, after both have run
 signoff: final
 	@status=0; \
-	signoff run signoff/balloch_txas.toml --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory checks fourstate || status=1; \
+	signoff run signoff/balloch_txas.toml --release --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory checks fourstate closure-reports || status=1; \
 	exit $$status
 
 # ======================================================================
