@@ -53,13 +53,17 @@ set mgmt_scan_in  [get_ports {scan_in[15]}]
 set mgmt_scan_out [get_ports {scan_out[15]}]
 
 # The tester switches scan_en between shift and capture, so it is timed
-# as a signal of both test clocks rather than held. Its change must reach
-# every scan flip-flop and every clock gate's test enable within one test
+# as a signal of the core test clock rather than held. Its change must
+# reach every scan flip-flop and clock gate test enable within one test
 # cycle, with the scan inputs' budget.
 set_input_delay  {*}$core_outside -max 2000 [get_ports scan_en]
 set_input_delay  {*}$core_outside -min    0 [get_ports scan_en]
-set_input_delay  {*}$mgmt_outside -max 2000 -add_delay [get_ports scan_en]
-set_input_delay  {*}$mgmt_outside -min    0 -add_delay [get_ports scan_en]
+# The mgmt_clk chain takes scan_en across the clocks, which keep no
+# phase relation, so one test cycle from the port bounds it there
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mgmt_clk]
+# The tester holds scan_en through the whole test cycle around each
+# mgmt_clk edge, so that side has no hold relation
+set_false_path -hold -from [get_ports scan_en] -to [get_clocks mgmt_clk]
 
 set_input_delay  {*}$core_outside -max 2000 $core_scan_in
 set_input_delay  {*}$core_outside -min    0 $core_scan_in
