@@ -25,6 +25,8 @@ module balloch_txas_tb;
   localparam int  BOUND_TRAFFIC  = 40;
   localparam int  ACCESS_TIMEOUT = 3000;
   localparam int  QUIET_CYCLES   = 80;
+  localparam int  REST_SETTLE    = 16;
+  localparam int  REST_CYCLES    = 64;
   localparam real WATCHDOG_NS    = 1.0e6;
 
   // Ready patterns
@@ -1134,8 +1136,19 @@ module balloch_txas_tb;
     mac_tready[lane] <= next_ready(lane);
   endtask
 
+  // An SRAM clock edge without its enable means an open clock gate
+  function automatic void watch_sram_clocks();
+    int id;
+    id = txas_sram_pkg::first_idle;
+    if (id >= 0) begin
+      fail($sformatf("%s got a clock edge with ce_in low at %0.3f ns", txas_sram_pkg::paths[id],
+                     txas_sram_pkg::first_idle_at));
+    end
+  endfunction
+
   always @(posedge core_clk) begin
     watch_sweep();
+    watch_sram_clocks();
     for (int l = 0; l < 2; l++) begin
       if (!core_rst_n && sch_tvalid[l] && sch_tready[l]) begin
         fail($sformatf("sch%0d handshake while core_rst_n is low", l));
@@ -1565,6 +1578,36 @@ module balloch_txas_tb;
     run_ops(ops, 1'b1);
   endtask
 
+  // Each counter read is followed by COUNTER_HI, so all 64 bits are checked
+  task automatic check_counters_whole(input tb_vf vfs[$], output int nonzero_high);
+    tb_op ops[$];
+    foreach (vfs[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        ops.push_back(make_op(1'b0, counter_address(vfs[i].lane, k, vfs[i].vf), 32'd0, CHECK_MODEL));
+        ops.push_back(make_op(1'b0, ADDR_COUNTER_HI, 32'd0, CHECK_MODEL));
+      end
+    end
+    run_ops(ops, 1'b1);
+    nonzero_high = 0;
+    foreach (ops[i]) begin
+      if (ops[i].addr == ADDR_COUNTER_HI && ops[i].rdata != 32'd0) begin
+        nonzero_high++;
+      end
+    end
+  endtask
+
+  // Count placed in a counter SRAM through its model, and in the reference model
+  function automatic void preset_counter(input int lane, input int bank, input int vf, input longint unsigned value);
+    int id;
+    id = txas_sram_pkg::find($sformatf("counters%0d.g_bank[%0d].", lane, bank));
+    if (id < 0) begin
+      fail($sformatf("no single SRAM model found for lane %0d counter bank %0d", lane, bank));
+      return;
+    end
+    txas_sram_pkg::preset(id, vf, {64'd0, value});
+    model.preset_counter(lane, bank, vf, value);
+  endfunction
+
   // ====================================================================
   // Traffic control
   // ====================================================================
@@ -1654,6 +1697,7 @@ module balloch_txas_tb;
     #(20.0);
     core_rst_n = 1'b1;
     mgmt_rst_n = 1'b1;
+    txas_sram_pkg::watching = 1'b1;
     wait_core_ready();
   endtask
 
@@ -2809,6 +2853,94 @@ module balloch_txas_tb;
     end
     quiesce();
     check_counters(all_vfs);
+    counter_wrap();
+  endtask
+
+  // Counters preset just below 2^32 and 2^64 through the SRAM models, then
+  // frames carry them into the upper word and round the wrap. Same-VF frames
+  // go back to back, so the carry also passes the forwarding path.
+  task automatic counter_wrap();
+    logic [1:0]      modes[4] = '{MODE_INSERT_ONE, MODE_TRANSPARENT, MODE_INSERT_TWO, MODE_STRIP};
+    tb_vf            vfs[$];
+    tb_vf            vf_entry;
+    tb_op            ops[$];
+    longint unsigned start[4][4];
+    longint unsigned count;
+    int              below;
+    int              index;
+    int              nonzero_high;
+
+    // One SA and one VID a VF, each VF in a way of its own, because the
+    // tables may already be full
+    write_classes();
+    for (int i = 0; i < 4; i++) begin
+      vf_entry = plan_vf(i / 2, modes[i]);
+      vf_entry.sa  = vf_entry.sa[0:0];
+      vf_entry.vid = vf_entry.vid[0:0];
+      add_policy_ops(ops, vf_entry);
+      index = hash_mac(vf_entry.sa[0], vf_entry.gvf);
+      mac_claimed[index][i] = 1'b1;
+      ops.push_back(make_op(1'b1, ADDR_STAGE1, {7'd0, 1'b1, vf_entry.gvf, vf_entry.sa[0][47:32]}, CHECK_NONE));
+      ops.push_back(make_op(1'b1, ADDR_MAC + 16'(256 * i + index), vf_entry.sa[0][31:0], CHECK_NONE));
+      index = hash_vlan(vf_entry.vid[0], vf_entry.gvf);
+      vlan_claimed[index][i] = 1'b1;
+      ops.push_back(make_op(1'b1, ADDR_VLAN + 16'(256 * i + index), {11'd0, 1'b1, vf_entry.gvf, vf_entry.vid[0]},
+                            CHECK_NONE));
+      vfs.push_back(vf_entry);
+      all_vfs.push_back(vf_entry);
+    end
+    run_ops(ops, 1'b1);
+
+    // Banks alternate between the two boundaries
+    foreach (vfs[i]) begin
+      for (int k = 0; k < 4; k++) begin
+        below       = k == BANK_BYTES ? rnd_range(1, 200) : rnd_range(1, 3);
+        start[i][k] = (i + k) % 2 == 0 ? (64'd1 << 32) - longint'(below) : 64'd0 - longint'(below);
+        preset_counter(vfs[i].lane, k, vfs[i].vf, start[i][k]);
+      end
+    end
+    check_counters_whole(vfs, nonzero_high);
+    if (txas_sram_pkg::pending_presets() != 0) begin
+      fail($sformatf("%0d counter presets never reached their SRAM", txas_sram_pkg::pending_presets()));
+    end
+    if (nonzero_high == 0) begin
+      fail("no COUNTER_HI read returned the upper word of a preset");
+    end
+
+    // Four passes, three spoof drops and three tag drops a VF
+    foreach (vfs[i]) begin
+      for (int n = 0; n < 4; n++) begin
+        send_q[vfs[i].lane].push_back(make_frame(vfs[i], rnd_range(64, 130), 1'b1));
+      end
+      for (int n = 0; n < 3; n++) begin
+        send_q[vfs[i].lane].push_back(build_frame(vfs[i].lane, vfs[i].vf, random_sa(), BUILD_UNTAGGED, 12'd0,
+                                                  vfs[i].ethertype[0], rnd_range(64, 130)));
+      end
+      for (int n = 0; n < 3; n++) begin
+        send_q[vfs[i].lane].push_back(build_frame(vfs[i].lane, vfs[i].vf, vfs[i].sa[0], BUILD_STAG, 12'd5,
+                                                  vfs[i].ethertype[0], rnd_range(64, 130)));
+      end
+    end
+    lane_enable[0] = 1'b1;
+    lane_enable[1] = 1'b1;
+    quiesce();
+    check_counters_whole(vfs, nonzero_high);
+
+    // Every preset count must have crossed its boundary
+    foreach (vfs[i]) begin
+      string line;
+      line = $sformatf("lane %0d VF %3d:", vfs[i].lane, vfs[i].vf);
+      for (int k = 0; k < 4; k++) begin
+        count = model.count_min[vfs[i].lane][k][vfs[i].vf];
+        line  = {line, $sformatf(" %h to %h", start[i][k], count)};
+        if (start[i][k] < (64'd1 << 32) ? count < (64'd1 << 32) : count >= start[i][k]) begin
+          fail($sformatf("lane %0d VF %0d bank %0d went from %h only to %h, short of its boundary", vfs[i].lane,
+                         vfs[i].vf, k, start[i][k], count));
+        end
+      end
+      $display("%s", line);
+    end
+    $display("counters carried and wrapped: %0d of 16 upper words read non-zero", nonzero_high);
   endtask
 
   // --------------------------------------------------------------------
@@ -2940,6 +3072,48 @@ module balloch_txas_tb;
     check_counters(all_vfs);
   endtask
 
+  // --------------------------------------------------------------------
+  // SRAMs at rest
+  // --------------------------------------------------------------------
+  // With no frame in flight and no register access pending, no SRAM may
+  // be enabled or clocked.
+  task automatic sram_rest();
+    longint edges_before[$];
+    longint enabled;
+    int     expected;
+
+    expected = model.mac_ways + VLAN_WAYS + 1 + 8;
+    if (txas_sram_pkg::paths.size() != expected) begin
+      fail($sformatf("%0d SRAM models enrolled, %0d expected", txas_sram_pkg::paths.size(), expected));
+    end
+    quiesce();
+    while (reg_q.size() > 0 || reg_current != null) begin
+      @(posedge mgmt_clk);
+    end
+    wait_cycles(REST_SETTLE);
+    edges_before = txas_sram_pkg::edges;
+    repeat (REST_CYCLES) begin
+      @(posedge core_clk);
+      foreach (txas_sram_pkg::enables[i]) begin
+        if (txas_sram_pkg::enables[i] !== 1'b0) begin
+          fail($sformatf("%s has ce_in %b in an idle cycle", txas_sram_pkg::paths[i], txas_sram_pkg::enables[i]));
+        end
+      end
+    end
+    foreach (edges_before[i]) begin
+      if (txas_sram_pkg::edges[i] != edges_before[i]) begin
+        fail($sformatf("%s got %0d clock edges in %0d idle cycles", txas_sram_pkg::paths[i],
+                       txas_sram_pkg::edges[i] - edges_before[i], REST_CYCLES));
+      end
+    end
+    enabled = 0;
+    foreach (txas_sram_pkg::enabled_edges[i]) begin
+      enabled += txas_sram_pkg::enabled_edges[i];
+    end
+    $display("SRAM clock edges: %0d enabled, %0d with ce_in low, none in %0d idle cycles", enabled,
+             txas_sram_pkg::total_idle_edges(), REST_CYCLES);
+  endtask
+
   // ====================================================================
   // Main
   // ====================================================================
@@ -3012,6 +3186,7 @@ module balloch_txas_tb;
       "stall_reserve": test_stall_reserve();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
+    sram_rest();
 
     $display("%0d cycles, %0d register accesses, frames passed %0d/%0d, dropped %0d/%0d", cycle, op_count,
              passed_frames[0], passed_frames[1], dropped_frames[0], dropped_frames[1]);

@@ -657,6 +657,12 @@ package txas_model_pkg;
       count_max[lane][BANK_BYTES][vf]  += longint'(out_length);
     endfunction
 
+    // Count placed straight into a counter SRAM
+    function void preset_counter(input int lane, input int bank, input int vf, input longint unsigned value);
+      count_min[lane][bank][vf] = value;
+      count_max[lane][bank][vf] = value;
+    endfunction
+
     function void count_drop(input int lane, input int vf, input bit spoof, input bit tag);
       if (spoof && !tag) begin
         count_min[lane][BANK_SPOOF][vf] += 1;

@@ -3,6 +3,8 @@
 // Simulation model of the fakeram_256x64 macro
 // ----------------------------------------------------------------------
 
+`include "tb/models/txas_sram_pkg.svh"
+
 module fakeram_256x64 (
   input  logic         clk,
   input  logic         ce_in,
@@ -12,15 +14,32 @@ module fakeram_256x64 (
   output logic [63:0]  rd_out
 );
 
-  logic [63:0] mem [0:255];
+  logic [63:0]  mem [0:255];
+  int           sram_id = -1;
+  int           preset_address;
+  logic [127:0] preset_data;
 
-  // Write stores the word, read gives the old word
+  // Enrolled by instance path, which the bench can find in RTL and netlists
+  initial begin
+    sram_id = txas_sram_pkg::enrol($sformatf("%m"));
+    txas_sram_pkg::enable_level(sram_id, ce_in);
+  end
+
+  always @(ce_in) begin
+    txas_sram_pkg::enable_level(sram_id, ce_in);
+  end
+
+  // Presets land first. Then a read gives the old word and a write stores the new one.
   always @(posedge clk) begin
+    txas_sram_pkg::clock_edge(sram_id, ce_in);
+    while (txas_sram_pkg::take_preset(sram_id, preset_address, preset_data)) begin
+      mem[preset_address] = preset_data[63:0];
+    end
     if (ce_in) begin
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
-      end
       rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] = wd_in;
+      end
     end else begin
       rd_out <= {64{1'bx}};
     end
