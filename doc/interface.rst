@@ -44,11 +44,17 @@ Port               Dir    Width   Clock        Budget     Function
 ``reg_wdata``      in     32      mgmt_clk     2.0 ns     write data
 ``reg_ack``        out    1       mgmt_clk     2.0 ns     one-cycle acknowledge
 ``reg_rdata``      out    32      mgmt_clk     2.0 ns     read data, valid with ``reg_ack``
-``scan_en``        in     1       shift only              scan shift enable
+``scan_en``        in     1       core_clk     2.0 ns     scan shift enable, 0 in function
 ``scan_mode``      in     1       static                  scan mode, 0 in function
-``scan_in``        in     16      shift only              chain inputs
-``scan_out``       out    16      shift only              chain outputs
+``scan_in``        in     16      see below    see below  chain inputs
+``scan_out``       out    16      see below    see below  chain outputs
 =================  =====  ======  ===========  =========  ==========================================
+
+The budget of ``scan_en`` holds in scan shift, where both clocks run at
+10 ns. ``scan_in[14:0]`` and ``scan_out[14:0]`` belong to ``core_clk`` and
+``scan_in[15]`` and ``scan_out[15]`` to ``mgmt_clk``. Their budget is 2.0 ns
+in scan shift, and in the functional mode 400 ps on ``core_clk`` and 2.0 ns
+on ``mgmt_clk``.
 
 ``sch*_tready`` is low while ``core_rst_n`` is low and until the post-reset
 sweep ends, and ``mac*_tvalid`` is low while ``core_rst_n`` is low.

@@ -313,6 +313,34 @@ register acknowledge stay low until the sweep ends. After the sweep every
 VF is transparent with a class mask of 0, so every frame is dropped until
 software writes the tables.
 
+2.12 SRAM enables and clocks
+----------------------------
+
+The clock of each SRAM passes through a clock gate of its own, whose enable
+is the SRAM's ``ce_in``. An SRAM is enabled, and its gated clock pulses, only
+at an edge that reads or writes it. The accesses of each kind are given
+below.
+
+==============  ==================================================================
+SRAM            Enabled for
+==============  ==================================================================
+MAC ways        the read of every lookup, a table write to that way, the sweep
+VLAN ways       the read of every lookup, a table write to that way, the sweep
+Policy          the read of every lookup, a policy write, the sweep
+Counter banks   the read and the write of each update that counts in the bank (bank 1
+                counts every passed frame), a register read of the bank, the first
+                128 cycles of the sweep
+==============  ==================================================================
+
+Every frame, a runt or a dropped frame included, takes one lookup and one
+counter update. The block has no refresh, scrub or other background access.
+With no frame in flight (from its first input beat to its counter write) and
+no register access pending, no SRAM is enabled or clocked. In ``scan_mode``
+every enable is held low, and in scan shift the clock gates pass the clock
+while the enables stay low. The testbench checks that no SRAM receives a
+clock edge with ``ce_in`` low outside scan shift, and that none is clocked in
+an idle window at the end of every run.
+
 3 Register port
 ===============
 
@@ -610,41 +638,47 @@ and ``tready``). The north segment holds the register port (83 pins), the
 clocks and resets (4) and the scan ports (34). The segments are given below,
 counted from the ports of ``balloch_txas``.
 
-========================  ========================  ======  =========  ===============
-Segment                   Ports                     Pins    Edge       Segment length
-========================  ========================  ======  =========  ===============
-West, south half          ``sch0_*``                307     94 um      58.9 um
-West, north half          ``sch1_*``                307     94 um      58.9 um
-Notch, vertical edge      ``mac0_*``                307     94 um      58.9 um
-Notch, horizontal edge    ``mac1_*``                307     70.5 um    58.9 um
-North, northwest corner   ``reg_*``, clocks,        121     164.5 um   23.2 um
-                          resets, ``scan_*``
+========================  ========================  ======  =========  ============  ===============
+Segment                   Ports                     Pins    Layers     Pitch (um)    Segment length
+========================  ========================  ======  =========  ============  ===============
+West, south half          ``sch0_*``                307     M4         0.24, 0.288   86.88 um
+West, north half          ``sch1_*``                307     M4         0.24, 0.288   86.88 um
+Notch, vertical edge      ``mac0_*``                307     M4         0.24, 0.288   86.88 um
+Notch, horizontal edge    ``mac1_*``                307     M5, M7     mean 0.150    46.03 um
+North, northwest corner   clocks, resets,           121     M5         0.24          28.80 um
+                          ``reg_*``, ``scan_*``
 Total                                               1,349
-========================  ========================  ======  =========  ===============
+========================  ========================  ======  =========  ============  ===============
 
-The segment lengths assume pins on M4 along vertical edges and on M5 along
-horizontal edges, both with a 0.048 um track pitch, and one pin every fourth
-track (0.192 um). The tightest edge is the horizontal edge of the notch,
-with 58.9 um of pins on 70.5 um. The north edge is measured west of the
-notch.
+A stream segment spreads its pins evenly over its edge, 3 um in from each
+end, and puts each pin on the nearest track of its layer, which gives the
+two pitches. On the horizontal edge of the notch the pins alternate between
+M5 and M7, which doubles the tracks there, and the segment stops 3 um short
+of the column of lane 1 counter banks below the notch's east part. The north
+segment starts 3 um from the west edge. Each pin is 0.096 um long and ends
+on its edge.
 
 8 Power grid
 ============
 
 Rails on M1 and M2 follow the cell rows. Meshes on M8 and M9 carry the power
 and reach the rails through stacked vias. The supply pins of each macro are
-M4 stripes across its width, reached by stacked vias where the mesh crosses
-the macro. Straps on M5 to M7 are added only where the static drop needs
-them, because those layers carry the lane buses and the clock trunks.
+M4 stripes across its width, crossed by M5 straps that rise to the mesh.
+Over the standard cells, M5 straps of 0.12 um at a 2.7 um pitch for each net
+join the rails to the stacks, because the drop along the rails between them
+dominates. M6 and M7 carry only the stacks under the M8 straps, since those
+layers hold the lane buses and the clock trunks.
 
 The drop limit is 2% of the supply on each rail, or 14 mV at the nominal
 0.7 V. The analysis puts 3 mW on each SRAM, 63 mW on the 21 macros. The
 power of the logic comes from the sign-off's power check on the testbench
 workload, and no estimate of it is made here.
 
-Each rail is fed at points on its M9 straps at an assumed bump pitch of
-40 um, which gives about 23 points a rail over the 37,553 um2 of the L.
-Integration must confirm that pitch. The drop is analysed from those points
+Each rail is fed from bumps at an assumed pitch of 40 um, the two nets
+staggered by half a pitch, each an assumed pad of 16 um that feeds every M9
+strap of its net beneath it. Inside the L this gives 26 VDD and 20 VSS bump
+sites, which feed 78 and 56 points on the straps. Integration must confirm
+the pitch and the pad. The drop is analysed from those points
 and not along whole straps, because a grid fed along all its top straps
 shows almost no drop.
 
@@ -698,6 +732,7 @@ Synthesis at RTL freeze, 8 ways       12,104                    39,495
 Synthesis at RTL freeze, 7 ways       12,101                    39,210
 Layout of run 003                     12,104                    69,615
 Layout of run 006                     12,104                    56,042
+Layout of run 008                     12,104                    56,708
 ====================================  ========================  ================
 
 The lanes include the slices, parser, holding pipeline, verdict FIFO and
@@ -708,10 +743,42 @@ estimate's logic (38,200), and a way moves it by about 285 cells, so
 
 The layout of run 003 held 30,000 cells more than synthesis, against the
 6,000 to 10,000 of the estimate, and 26,300 of them came from timing repair
-that the design no longer needed. Run 006 holds 16,500 more than synthesis:
-11,347 buffers that repair the 80 ps transition limit at placement, 3,315
-hold buffers, 1,388 port and scan-enable buffers and 517 clock buffers. The
-count is an estimate, and the design is neither padded nor cut to meet it.
+that the design no longer needed. Run 008 holds 17,200 more than synthesis:
+11,366 buffers that repair the 80 ps transition limit, 3,938 hold buffers,
+846 port buffers, 546 scan-enable buffers and 537 clock buffers. Of the
+transition buffers, 10,735 are added at placement, 547 after the clock tree
+and 84 after global routing. The count is an estimate, and the design is
+neither padded nor cut to meet it.
+
+The transition buffers of run 008 are given below by the net that they
+repair, traced back to its driver and forward to the pins that it serves
+(closure report ``repair_buffers.txt``). A net to an SRAM pin counts as SRAM
+data, one with more than 32 served pins as a high-fan-out control, one
+between the lanes, from an input slice to the rest of its lane or between
+the lookup and a lane as lane crossover, and one toward the ``mac*`` ports or
+the rewrite and output slice as a lane bus toward the notch.
+
+=================================  ======  ========  ===========  ==================
+Nets                               Nets    Buffers   Wire (um)    Mean distance (um)
+=================================  ======  ========  ===========  ==================
+Lane crossover                     890     1,185     38,043       15.8
+Lane buses toward the notch edges  3,042   3,399     75,194       10.3
+SRAM data                          317     1,025     31,974       67.3
+High-fan-out controls              512     2,259     49,109       17.9
+Other                              2,547   3,498     120,394      11.9
+Total                              7,308   11,366    314,714      15.5
+=================================  ======  ========  ===========  ==================
+
+The floorplan is not the main cause. The two lane classes hold 40% of the
+buffers at 1.2 buffers a net and 12 um from driver to pin, 64% of all the
+buffers serve nets that end within 50 um of their driver, and only 16%
+serve nets longer than 100 um, most of them SRAM data. 81% of the buffers
+stand behind a flip-flop or a gate of drive 1 or 2, because synthesis gives
+every flip-flop as ``DFFHQNx1``, and the transition repair at placement
+buffers a weak driver before it upsizes it. Sizing the register outputs and
+inverters ahead of buffering would change the count far more than shorter
+lane routes, which bear only on the long nets. Nothing is changed for this
+in the current layout.
 
 11 Own measurements
 ===================
