@@ -72,13 +72,6 @@ set die_height 185.76
 set notch_x    162.92
 set notch_y    92.88
 
-set die_outline [list \
-  0 0 \
-  $die_width 0 \
-  $die_width $notch_y \
-  $notch_x $notch_y \
-  $notch_x $die_height \
-  0 $die_height]
 set core_outline [list \
   $margin $margin \
   [expr {$die_width - $margin}] $margin \
@@ -87,27 +80,21 @@ set core_outline [list \
   [expr {$notch_x - $margin}] [expr {$die_height - $margin}] \
   $margin [expr {$die_height - $margin}]]
 
-# Die and core are L-shaped polygons, and the rows follow the core, so
-# the notch needs no placement blockage. The database keeps only the
-# core's bounding box, so a tool's core area includes the notch.
+# The die is the L's bounding box, and the notch is closed by the
+# obstructions below. For a polygonal die, the floorplan and every later
+# reader of the DEF draw an obstruction over the notch on every layer,
+# flush with the notch edges. The router then draws a short and an
+# end-of-line marker at each notch pin that abuts it, and without it the
+# router takes wires closer to the edge than the sign-off's reader of the
+# L then allows. The core is the L, and the rows follow it, so the notch
+# needs no placement blockage.
 initialize_floorplan \
-  -die_area  $die_outline \
+  -die_area  [list 0 0 $die_width 0 $die_width $die_height 0 $die_height] \
   -core_area $core_outline \
   -site      asap7sc7p5t
 
 source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-
-# For the polygonal die the floorplan draws an obstruction over the
-# notch on every layer, flush with the notch edges. On the routing
-# layers it abuts each notch pin's end, and the router then draws a
-# short and an end-of-line marker at every pin, so those are removed.
-# The obstructions of the other layers keep implants and wells out.
-foreach obstruction [$block getObstructions] {
-  if {[[[$obstruction getBBox] getTechLayer] getType] eq "ROUTING"} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
 
 # The notch belongs to the MAC FIFOs and is closed to routing on every
 # layer. The obstruction is wide metal to the router, so it stands off

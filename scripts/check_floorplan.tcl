@@ -77,8 +77,8 @@ proc box_of {object} {
 # Outline
 # ======================================================================
 
-# The die is an L. Its inner corner is the one point that lies on no
-# side of the bounding box, and the floorplan keeps it for later stages.
+# The die is the L's bounding box, and the floorplan keeps the inner
+# corner of the L; rows and the notch obstructions follow it
 set die  [$block getDieArea]
 set core [$block getCoreArea]
 set width  [$die dx]
@@ -86,20 +86,16 @@ set height [$die dy]
 set die_points [lsort -unique [[$block getDieAreaPolygon] getPoints]]
 set notch_x ""
 set notch_y ""
-foreach point $die_points {
-  lassign $point x y
-  if {$x != [$die xMin] && $x != [$die xMax] && $y != [$die yMin] && $y != [$die yMax]} {
-    set notch_x $x
-    set notch_y $y
-  }
-}
-set kept {}
 foreach name {notch_x notch_y} {
   set property [odb::dbIntProperty_find $block $name]
-  lappend kept [expr {$property eq "NULL" ? "" : [$property getValue]}]
+  if {$property ne "NULL"} {
+    set $name [$property getValue]
+  }
 }
-set is_l [expr {[llength $die_points] == 6 && $notch_x ne "" && $kept eq [list $notch_x $notch_y]}]
-finding outline $is_l "die has [llength $die_points] corners, [expr {$is_l ? {one inner corner, as kept by the floorplan} : {no single inner corner that the floorplan kept}}]"
+set is_l [expr {[llength $die_points] == 4 && $notch_x ne "" && $notch_y ne ""
+                && $notch_x > [$die xMin] && $notch_x < [$die xMax]
+                && $notch_y > [$die yMin] && $notch_y < [$die yMax]}]
+finding outline $is_l "die of [llength $die_points] corners, [expr {$is_l ? {notch corner inside it} : {no notch corner inside a rectangle}}]"
 if {!$is_l} {
   error "the outline is not an L, so no further check applies"
 }
