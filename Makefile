@@ -198,8 +198,9 @@ CI_DIR := build/ci
 
 # The README's test command: function checks, the flow through placement,
 # the placed netlist against the RTL, the early sign-off on the placed
-# layout, the floorplan and scan check and the four-state run
-ci: ci-signoff place ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate
+# layout, the floorplan and scan check, the four-state run and the bench's
+# seeded faults
+ci: ci-signoff place ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate bench-fail-cases
 
 ci-signoff:
 	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff

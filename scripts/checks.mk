@@ -53,7 +53,7 @@ define expect_failure
 	  fi
 endef
 
-.PHONY: checks checks-fail-cases slvt-share clock-layers clock-slew scan-shift \
+.PHONY: bench-fail-cases bench-case-verdict checks checks-fail-cases slvt-share clock-layers clock-slew scan-shift \
         check-abstract check-netlist fourstate views review-reports checks-layout-changed
 
 # ======================================================================
@@ -176,6 +176,40 @@ fourstate: $(RTL_FILES) $(CELL_MODELS) tests/fourstate_tb.sv
 	$(call fourstate_files,.,$(FOURSTATE_DIR))
 	@$(call simulate,$(FOURSTATE_DIR)/files.f,fourstate_tb,$(FOURSTATE_DIR)/run.log); \
 	  status=$$?; grep -E "^fourstate|FOURSTATE|ERROR|watchdog" $(FOURSTATE_DIR)/run.log | head -20; exit $$status
+
+# ======================================================================
+# Bench cases
+# ======================================================================
+
+# Each patch seeds one fault in a copy of the RTL, and the bench run named
+# on its "run:" line must fail with its "expect:" pattern. The bench ends
+# a failing run with a BENCH FAIL line, which the simulator's exit status
+# does not carry.
+BENCH_CASES     := $(sort $(wildcard tests/cases/bench_*.patch))
+BENCH_CASES_DIR := $(CHECKS_DIR)/cases/bench
+
+bench-fail-cases: $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_CASES) tb/txas_model_pkg.sv tb/balloch_txas_tb.sv
+	@for case in $(BENCH_CASES); do \
+	  name=$$(basename $$case .patch); \
+	  folder=$(BENCH_CASES_DIR)/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; cp -r rtl $$folder/rtl; \
+	  patch -s -p1 -d $$folder < $$case || exit 1; \
+	  { printf "$$folder/%s\n" $(RTL_FILES); printf '%s\n' $(SRAM_MODELS); grep SEQ $(CELL_MODELS); \
+	    echo tb/txas_model_pkg.sv; echo tb/balloch_txas_tb.sv; } > $$folder/files.f; \
+	  plusargs=$$(sed -n 's/^# run: //p' $$case); \
+	  test -n "$$plusargs" || { echo "$$case has no run: line"; exit 1; }; \
+	  $(POPPY) sim -f $$folder/files.f --top balloch_txas_tb --seed 1 -nospecify --threads $(CHECK_THREADS) \
+	    $$plusargs > $$folder/run.log 2>&1; \
+	  status=$$?; grep -q "^BENCH FAIL" $$folder/run.log && status=1; \
+	  echo $$status > $$folder/status; \
+	done
+	@for case in $(BENCH_CASES); do \
+	  folder=$(BENCH_CASES_DIR)/$$(basename $$case .patch); \
+	  $(MAKE) --no-print-directory bench-case-verdict CASE=$$case LOG=$$folder/run.log STATUS=$$(cat $$folder/status) || exit 1; \
+	done
+
+bench-case-verdict:
+	$(call expect_failure,$(CASE),$(LOG),$(STATUS))
 
 # ======================================================================
 # Hand-off views

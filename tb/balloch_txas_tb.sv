@@ -3184,6 +3184,7 @@ module balloch_txas_tb;
       "frames":        test_frames();
       "race":          test_race();
       "stall_reserve": test_stall_reserve();
+      "counter_wrap":  counter_wrap();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
     sram_rest();
