@@ -160,6 +160,14 @@ $(PD_DIR)/place.png: $(PD_DIR)/5_place.odb flow/picture.tcl
 	  > $(PD_DIR)/logs/picture.log 2>&1 || { tail -20 $(PD_DIR)/logs/picture.log; exit 1; }
 	@test -s $@
 
+# The pictures in doc/ are these, scaled down, with a small palette
+.PHONY: doc-pictures
+
+doc-pictures: $(PD_DIR)/final.png $(PD_DIR)/place.png $(PD_DIR)/grt_congestion.png
+	convert $(PD_DIR)/final.png -resize 480x -colors 128 doc/layout.png
+	convert $(PD_DIR)/place.png -resize 480x -colors 128 doc/placement.png
+	convert $(PD_DIR)/grt_congestion.png -resize 480x -colors 128 doc/congestion.png
+
 # ======================================================================
 # Floorplan check
 # ======================================================================

@@ -16,7 +16,7 @@ counter-add timing, lookup slot rates and verdict FIFO depth were recomputed
 and held.
 
 The findings are given below. Rows R1 to R12 are those of the review, rows
-C1 to C4 were found by a second reading of the plan, and rows L1 to L5 by
+C1 to C4 were found by a second reading of the plan, and rows L1 to L8 by
 later tests and runs, each of which changed the design or the
 specification.
 
@@ -135,7 +135,23 @@ L4    Synthesis built the scan bypass of the  serious   The bypass is written as
 L5    ``mac*_tlast`` was unknown for six      minor     The output slice loads ``tlast`` only   four-state run
       cycles after a core reset, because the            with a beat.
       output slice loaded it while empty.
+L6    The router drew a short and an          minor     The die is the L's bounding box, and    run 008 router report
+      end-of-line marker at each of the 614             the floorplan closes the notch with     (no marker), sign-off
+      notch pins: the obstruction that the              its own obstructions 0.08 um off the    ``routing``, abstract
+      floorplan draws over the notch of an              edges. The abstract is cut around       check ``access``, case
+      L-shaped die abuts each pin's end.                every signal pin by its layer's         ``abstract_notch_pin_
+                                                        widest spacing.                         blocked``
+L7    ``scan_en`` was held by case analysis   serious   The shift constraints time ``scan_en``  run 008, sign-off
+      in both modes, so its tree to 12,099              as a signal of the core test clock      ``slack`` in ``shift``
+      SE pins and the clock gates' test                 with a 2 ns budget, and across to the
+      enables were timed in no mode.                    ``mgmt_clk`` chain by one test cycle.
+L8    Counter carry and wrap were never       minor     None in the design. The bench presets   ``+test=frames`` (its
+      exercised, and two mutants that hold              counters below both boundaries, and     last phase), run 008
+      an SRAM enable or its clock gate open             the SRAM models check that no clock     mutants, ``make bench-
+      survived, because they changed only               edge comes without ``ce_in`` and that   fail-cases``
+      idle pins.                                        no SRAM is clocked when idle
+                                                        (specification, section 2.12).
 ====  ======================================  ========  ======================================  ==========================
 
 The last column names the run or report that covers each row. Whether each
-of them has run and passed is kept in a separate status list in the README.
+of them has run and passed is kept in the status list of the README.

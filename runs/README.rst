@@ -23,4 +23,5 @@ Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area
 005     547e67d     final         +60.6   0        +11.4   0         --     --       ``005_repair_cells.rst``
 006     bbe7a95     sign-off      +77.8   0        +11.4   0         0      9,577    ``006_signoff_pass.rst``
 007     bbe7a95     reports       +77.8   0        +11.4   --        --     9,577    ``007_review_findings.rst``
+008     4dbdbf3     sign-off      +78.5   0        +15.9   0         0      9,638    ``008_closure.rst``
 ======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================

@@ -1,0 +1,464 @@
+..
+   ----------------------------------------------------------------------
+   integration.rst
+   Hand-off views and rules for the chip top
+   ----------------------------------------------------------------------
+
+=================================
+Balloch-TXAS integration notes
+=================================
+
+Balloch-TXAS is delivered to the chip top as one hard block,
+``balloch_txas``, placed once between the transmit scheduler and the two
+MACs. Its outline is an L in a bounding box of 232.74 by 185.76 um, and the
+northeast corner is left to the top for the MACs' transmit FIFOs. Inside
+the block, signals use M1 to M7, and meshes on M8 and M9 carry the supply.
+The block is closed at SS, 0.63 V and 100 C, with a 1.0 GHz ``core_clk`` and
+an asynchronous 250 MHz ``mgmt_clk``, under the grade set-up of the block
+specification, section 6.1.
+
+Every figure below names the run that produced it. Run 006 is the run whose
+whole sign-off passed, and run 007 holds the reports for the review
+findings on that layout. Figures marked run 008 are derived from the flow's
+scripts for the layout that is being rebuilt, and will be read from its
+views.
+
+1 Views
+=======
+
+``make views`` writes the hand-off views into ``build/views`` from the
+final layout. The table below gives each file with the corner or mode that
+it holds and what it leaves out.
+
+=================================  =============  ==========================================  ====================================
+File                               Corner, mode   Contents                                    Left out
+=================================  =============  ==========================================  ====================================
+``balloch_txas.gds``                              final layout with the kit's cell layouts    SRAM layouts (empty cells, the kit
+                                                  and filler cells                            has none), metal fill
+``balloch_txas.lef``                              abstract, SIZE of the bounding box,         the layout under the obstructions
+                                                  1,349 signal pins, VDD and VSS on M9
+``balloch_txas.v``                                routed netlist from the final database      fill and tap cells, supply pins
+``balloch_txas_{SS,FF,TT}.lib``    SS, FF, TT,    timing model of one corner each, late       shift mode, internal paths,
+                                   ``func``       derates (read as ``-max``)                  exceptions with ``-through`` or
+                                                                                              ``-to``, the input driving cell
+``balloch_txas_{SS,FF,TT}_early``  SS, FF, TT,    the same model with early derates on its    as above
+``.lib``                           ``func``       delay arcs (read as ``-min``)
+``balloch_txas_{SS,FF,TT}.spef``   SS, FF, TT     parasitics extracted from the routed        nothing (the three files hold the
+                                                  layout                                      same wiring)
+``balloch_txas_{func,shift}.sdc``  ``func``,      mode constraints resolved on the final      nothing (port delays tighter than
+                                   ``shift``      layout, port delays against the clock       the block's, section 1.1)
+                                                  pins
+``grade.tcl``                      every corner   copy of the grade derates and transition
+                                                  limits
+``clock_wiring.txt``                              clock wire length per layer, above and
+                                                  below the leaf buffers
+``MANIFEST.txt``                                  every file with its size and the first 16
+                                                  digits of its sha256, the commit that
+                                                  built them and the layout
+=================================  =============  ==========================================  ====================================
+
+The Liberty models are written one corner a session from the extracted
+layout, with the functional constraints and without the driving cell,
+which would otherwise be counted into every input arc. They carry the
+setup and hold arcs of the inputs, the clock-to-output arcs, the
+combinational arcs from each reset to its gated outputs, and the insertion
+delay of both clock trees.
+
+The model writer applies no timing derate, so the grade derates are
+written into the models afterwards from ``grade.tcl``. With the late cell
+derate l = 1.092, the early one e = 0.95 and the longest insertion delay L
+of the related clock, each delay arc is scaled by l in the corner's file and
+by e in its ``_early`` file, each setup constraint c becomes l c + (l - e) L,
+and each hold constraint e c + (l - e) L. The top reads both files of a
+corner, the first with ``read_liberty -max`` and the second with ``-min``,
+and must then apply no cell derate of its own to the block's instance. The
+net derates are smaller than the cell derates and no port arc passes an
+SRAM, so the cell derates serve for the whole path.
+
+The models cover the functional mode only. ``scan_en`` and ``scan_mode``
+carry no arcs, and scan shift is timed by the block's shift constraints
+with the netlist and SPEF. A Liberty model cannot carry an exception with
+``-through`` or ``-to``. In the functional constraints these are the bounds
+on the crossings between the two clocks, which lie wholly inside the block.
+The SRAMs have a typical view only, which serves every corner.
+
+The three SPEF files hold the same wiring and differ only in name, because
+the kit has one set of extraction rules.
+
+The SDC views are the mode constraints resolved on the final layout with
+the SS and FF parasitics. The block's budgets count from the mean clock
+arrival at its registers, which a top cannot name. Each port delay of a
+view is therefore written against the block's clock pin and moved by the
+mean arrival of the corner that makes the check tighter, SS for input
+setup and output hold and FF for input hold and output setup. Each check is
+then exact at the corner whose arrival it uses and tighter at the others
+(run 008). The views hold the derates, the transition limits, the driver
+and the load inline, and ``grade.tcl`` gives the same derates and limits
+for the top's constraints.
+
+1.1 Arcs that differ from the block's own timing
+------------------------------------------------
+
+The models and the SDC views do not time every port exactly as the block's
+sign-off does. The table below lists the differences. "Looser" means that
+a top timed with the view checks less than the block's sign-off did, and
+"tighter" that it checks more. The figures of the models are at SS with
+the least input and clock slews.
+
+====================  ===================================  ===================================  ==========================  =======================
+Arc                   Block's own timing                   Hand-off view                        Direction                   Figure (run 008)
+====================  ===================================  ===================================  ==========================  =======================
+``core_rst_n``        ``set_max_delay`` 1 ns from the      Liberty model: release (rising       same bound where the top    model arcs at SS,
+                      pin to its registers, both edges,    edge) only, as setup arcs against    clocks the release; looser  derated: -22.9 ps
+                      unclocked, clock latency ignored,    ``core_clk`` and ``mgmt_clk``. The   where it leaves the reset   against ``core_clk``,
+                      no hold check                        ``mgmt_clk`` arc is shortened by     unclocked, because no arc   +3086.3 ps against
+                                                           3 ns to the 1 ns bound. The          is then checked             ``mgmt_clk`` (+57.9 ps
+                                                           assertion appears only in the arcs                               before the bound)
+                                                           to ``sch*_tready`` and
+                                                           ``mac*_tvalid``
+``mgmt_rst_n``        ``set_max_delay`` 4 ns from the      Liberty model: release only, as a    as for ``core_rst_n``       +31.7 ps against
+                      pin to its registers, both edges,    setup arc against ``mgmt_clk``.                                  ``mgmt_clk``
+                      unclocked, clock latency ignored,    The assertion appears only in the
+                      no hold check                        arc to ``reg_ack``
+Clock crossings       ``set_max_delay`` 1 ns each way      Liberty model: no arc, because the   nothing for the top to      none
+                      between ``mgmt_clk`` and             paths have no port                   check
+                      ``core_clk``, clock latency
+                      ignored, no hold check
+Port budgets          input and output delays from the     Liberty model: arcs from the         the top checks its own      none
+                      registers' mean clock arrival at     block's clock pin with the tree      paths against the block's
+                      each corner (section 5)              inside, from the block's real        real timing, derated as
+                                                           timing                               the block was
+Port budgets          as above                             SDC view: delays against the clock   tighter, by at most the     at most 102 ps on
+                                                           pin, moved by the mean arrival at    spread of the mean arrival  ``core_clk`` and 55 ps
+                                                           SS or FF                             between SS and FF           on ``mgmt_clk``
+Input drive           ``BUFx2_ASAP7_75t_L`` on every       Liberty model: indexed by the input  the top's own driver        none
+                      input                                slew that the top delivers           counts, as it should
+====================  ===================================  ===================================  ==========================  =======================
+
+2 Outline and keep-outs
+=======================
+
+The origin of the block is the southwest corner of its bounding box. The
+outline is given below.
+
+==============================  ==============================
+Quantity                        Value
+==============================  ==============================
+Bounding box, LEF SIZE          232.74 x 185.76 um
+Notch, northeast corner         69.82 x 92.88 um
+Inner corner of the L           (162.92, 92.88) um
+Area of the L                   36,748.9 um2
+Outline to the standard rows    1.08 um on every edge
+==============================  ==============================
+
+Because a LEF macro has only a rectangular size, the abstract gives the
+bounding box as its SIZE and shows the L by its obstructions. These cover
+the L on every layer and leave the notch open on every layer. Around every
+signal pin they are cut back by the widest spacing of the pin's layer,
+0.072 um on M4 to M7, so that the top reaches each pin from outside the
+block (run 008).
+
+The notch belongs to the top, which places the MACs' transmit FIFOs there.
+In the block's database and DEF the die is the bounding box, and the core
+and its rows are the L. The notch is closed on M1 to M9 and Pad by
+obstructions that stand 0.08 um off the notch edges inside the notch, clear
+of the 0.072 um that wide metal needs from the pins on those edges. A
+polygonal die was not used, because every reader of such a DEF draws an
+obstruction flush with the notch edges, against which the router draws a
+short and an end-of-line marker at every notch pin (run 008). A FIFO in the notch must keep its metal at least 0.072 um from
+the pins on the notch edges, and must leave room in front of both notch
+segments for the 614 routes into them.
+
+The top must not route signals over the L on any layer. M1 to M7 carry the
+block's signals and are obstructed in the abstract. M8 and M9 carry the
+block's supply meshes and are obstructed over the whole L, the M9 straps
+included, which are the VDD and VSS pins. M8 and M9 are therefore not open
+to the top for routing between the straps (run 008).
+
+3 Pins
+======
+
+Each interface has its pins in one segment, and every signal pin is
+0.096 um long and reaches inward from its edge. The segments are given
+below, from the abstract of run 006. Positions are pin centres in um from
+the origin.
+
+=========================  ================  =====  ============  =============  ==================  ========================
+Segment                    Ports             Pins   Layer         Edge           Span                Pitch (um)
+=========================  ================  =====  ============  =============  ==================  ========================
+West, south half           ``sch0_*``        307    M4            x = 0          y 2.988 to 89.868   0.288 or 0.240,
+                                                                                                     mean 0.284
+West, north half           ``sch1_*``        307    M4            x = 0          y 95.868 to         0.288 or 0.240,
+                                                                                 182.748             mean 0.284
+Notch, vertical edge       ``mac0_*``        307    M4            x = 162.92     y 95.868 to         0.288 or 0.240,
+                                                                                 182.748             mean 0.284
+Notch, horizontal edge     ``mac1_*``        307    M5 and M7     y = 92.88      x 165.900 to        mean 0.150, 0.288 to
+                                                    in turn                      211.932             0.336 on M5, 0.256 to
+                                                                                                     0.320 on M7
+North, northwest corner    clocks, resets,   121    M5            y = 185.76     x 2.988 to 31.788   0.240
+                           ``reg_*``,
+                           ``scan_*``
+Total                                        1,349
+=========================  ================  =====  ============  =============  ==================  ========================
+
+Each stream segment spreads its pins evenly over its stretch of edge,
+3.0 um in from either end, and snaps each pin to a track of its layer
+(0.048 um on M4 and M5, 0.064 um on M7), which gives the mix of pitches.
+The horizontal notch segment ends 3.0 um short of the column of lane 1
+counter banks below the east part of the notch. The north segment starts
+3.0 um from the west edge at a fixed pitch. The pins are 0.024 um wide on
+M4 and M5 and 0.032 um wide on M7.
+
+Within a stream segment the pins stand in dictionary order of their names,
+from south to north on a vertical edge and from west to east on a
+horizontal one: ``tdata[0]`` to ``tdata[255]``, ``tkeep[0]`` to
+``tkeep[31]``, ``tlast``, ``tready``, ``tuser[0]`` to ``tuser[15]`` and
+``tvalid``. On the horizontal notch edge the layers alternate from M5 at
+``mac1_tdata[0]``. The north segment runs from west to east with
+``core_clk``, ``core_rst_n``, ``mgmt_clk`` and ``mgmt_rst_n`` first, then
+the ``reg_*`` ports and the ``scan_*`` ports, each group in dictionary
+order. The supply pins are the M9 straps of section 8.
+
+4 Clocks
+========
+
+``core_clk`` and ``mgmt_clk`` enter on the north edge at x = 2.988 um and
+x = 3.468 um, on M5 (run 006). Each drives a separate tree inside the block, and
+the top must deliver each clock with a transition within the 50 ps clock
+limit. Above the leaf buffers the clock nets run on M6 and M7, apart from
+pin access. In run 006 they held 1,836.7 um of wire on M6 and 2,294.4 um on
+M7, and no wire below M6 outside pin access.
+
+The insertion delay of each clock in run 006 is given below, from the
+clock pin to the registers and SRAM clock pins. The mean is the arrival at
+the registers that sign-off reports. The earliest and latest sinks are from
+the flow's latency report on the extracted layout, which applies the early
+derate to the earliest and the late derate to the latest. Their spread
+therefore holds the derates and is not the skew, which sign-off puts at
+10.7 ps.
+
+==============  ======  =======================  ==============  ==============
+Clock           Corner  Mean at the registers    Earliest sink   Latest sink
+==============  ======  =======================  ==============  ==============
+``core_clk``    SS      270.2 ps                 215.5 ps        305.4 ps
+``core_clk``    TT      204.4 ps                 to be measured  to be measured
+``core_clk``    FF      167.1 ps                 134.8 ps        189.8 ps
+``mgmt_clk``    SS      139.2 ps                 123.5 ps        154.5 ps
+``mgmt_clk``    TT      105.5 ps                 to be measured  to be measured
+``mgmt_clk``    FF      86.2 ps                  76.0 ps         96.4 ps
+==============  ======  =======================  ==============  ==============
+
+The port budgets of section 5 count from the mean arrival. The top must
+therefore balance the clock of each of its registers that launches into or
+captures from a block port to the block's clock pin plus the mean of the
+table. The block's 2,371 ``core_clk`` port registers lie within 4.6 ps of
+the mean at SS, and its 83 ``mgmt_clk`` port registers within 2.3 ps
+(run 006). Because the two clocks are asynchronous and no scan chain
+crosses between them, the top needs no balance between ``core_clk`` and
+``mgmt_clk`` in either mode.
+
+5 Port budgets
+==============
+
+Each port group has a budget of its clock period, which the top may use
+outside the block for an input or an output alike. Budgets count from the
+mean clock arrival at the block's registers (section 4). An input must
+arrive at the block pin at most its budget after that arrival and must not
+change before it (minimum input delay 0). For an output, the path in the
+top from the block pin to its capturing register, setup included, must fit
+within the budget, and its hold requirement at the pin must not exceed 0 ps
+(minimum output delay 0). Every input was timed with a
+``BUFx2_ASAP7_75t_L`` driving it and every output with a load of 4 fF, and
+input transitions must stay within the 80 ps data limit. A weaker driver or
+a larger load is not covered by the block's sign-off and must be timed with
+the models.
+
+The budgets are given below with the worst slack inside the block at SS
+from run 007, on the layout of run 006. The structure behind each group is
+given in the block specification, section 6.3.
+
+==========================  ============  ========  ========  ============  ============
+Ports                       Clock         Period    Budget    Setup slack   Hold slack
+==========================  ============  ========  ========  ============  ============
+``sch*`` data inputs        ``core_clk``  1000 ps   400 ps    +107.5 ps     +41.8 ps
+``sch*_tready``             ``core_clk``  1000 ps   400 ps    +390.1 ps     +157.8 ps
+``mac*`` data outputs       ``core_clk``  1000 ps   350 ps    +201.4 ps     +100.4 ps
+``mac*_tready``             ``core_clk``  1000 ps   350 ps    +121.8 ps     +57.9 ps
+``reg_*`` inputs            ``mgmt_clk``  4000 ps   2000 ps   +1491.1 ps    +40.3 ps
+``reg_ack``, ``reg_rdata``  ``mgmt_clk``  4000 ps   2000 ps   +1837.8 ps    +175.9 ps
+==========================  ============  ========  ========  ============  ============
+
+The scan ports carry chain data in the functional mode as well.
+``scan_in[14:0]`` and ``scan_out[14:0]`` are timed there with 400 ps against
+``core_clk``, and ``scan_in[15]`` and ``scan_out[15]`` with 2000 ps against
+``mgmt_clk``. In the shift mode ``scan_en``, ``scan_in`` and ``scan_out``
+have 2000 ps of the 10 ns test clock, and the stream and register ports
+keep the budgets of the table. The resets have no budget and are covered in section 6.
+
+6 Resets and register port
+==========================
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer inside the block. The top may therefore release
+them without regard to either clock. Each clock must run during its reset.
+Inside the block each reset reaches the synchronizer clears and the gated
+port outputs within one period of its domain, and the worst recovery slack
+of ``core_rst_n`` against that bound is +830.5 ps at SS (run 006). The
+minimum lengths and what each reset alone does at the ports are given
+below.
+
+==============  ========================  ==============================================================
+Reset           Minimum length            At the ports, alone
+==============  ========================  ==============================================================
+``core_rst_n``  4 ``core_clk`` cycles     ``sch*_tready`` and ``mac*_tvalid`` fall at once.
+                (4 ns)                    ``sch*_tready`` stays low until the sweep of 256 cycles after
+                                          the release has ended. A frame cut on the MAC side ends
+                                          without ``tlast``, and the scheduler must restart its frames.
+                                          An access that the core completed just before the reset can
+                                          still pulse ``reg_ack`` in the first three ``mgmt_clk``
+                                          cycles. A pending access is kept and carried out after the
+                                          sweep.
+``mgmt_rst_n``  4 ``mgmt_clk`` cycles     ``reg_ack`` falls at once. Traffic, tables and counters are
+                (16 ns)                   unaffected. A request that the core has not taken is dropped,
+                                          and one that it has taken completes without ``reg_ack``.
+==============  ========================  ==============================================================
+
+The block specification gives the full behaviour in sections 4.2 to 4.5,
+and the sweep in section 2.11. After a core reset every VF is transparent
+with a class mask of 0, so every frame is dropped until software has
+written the tables. Both resets together act as a core reset with no
+register request pending.
+
+At the boundary the register port is a request and acknowledge pair on
+``mgmt_clk``. The master
+holds ``reg_req`` and its fields until it samples ``reg_ack`` high, and
+``reg_ack`` is high for exactly one cycle with ``reg_rdata`` valid in it.
+``reg_req`` may stay high into the next access. The interface
+specification gives the protocol in section 2, the outcome of requests that
+meet in section 4, and the latency bounds (16 ``mgmt_clk`` cycles without
+traffic, 40 under full traffic) in section 5.
+
+7 Scan
+======
+
+The block has full scan in 16 chains, 15 on ``core_clk`` and one on
+``mgmt_clk``, and no chain mixes clocks. Chain *i* runs from ``scan_in[i]``
+to ``scan_out[i]``, all on the north segment. The chain lengths of run 006
+are given below.
+
+=========  ============  ==========  ===========================
+Chain      Clock         Length      Ports
+=========  ============  ==========  ===========================
+0 to 13    ``core_clk``  801 each    ``scan_in[i]``, ``scan_out[i]``
+14         ``core_clk``  795         ``scan_in[14]``, ``scan_out[14]``
+15         ``mgmt_clk``  90          ``scan_in[15]``, ``scan_out[15]``
+Total                    12,099
+=========  ============  ==========  ===========================
+
+Each flip-flop takes its scan input from the inverted output of the one
+before it. ``scan_out[i]`` therefore returns the bit shifted into
+``scan_in[i]`` a chain length earlier, inverted on chains 0 to 14, whose
+lengths are odd, and true on chain 15.
+
+In the functional mode the top must hold ``scan_mode`` and ``scan_en`` low.
+A test runs as follows:
+
+1. ``scan_mode`` is raised and held high for the whole test. It bypasses
+   the reset synchronizers and holds the SRAM enables off.
+2. Both clocks run with a 10 ns period, and both resets are held high while
+   the chains shift.
+3. ``scan_en`` is raised to shift. As the test enable of every clock
+   gate, it also runs every gated clock during the shift.
+4. ``scan_en`` is lowered for the capture cycles and raised again to shift
+   the result out.
+
+``scan_en`` is timed in the shift mode as an input of ``core_clk`` with a
+budget of 2000 ps, so that its change reaches every scan flip-flop and every
+clock gate within one test cycle. Towards the ``mgmt_clk`` chain it is
+bounded by one test cycle from the pin, with no hold relation, so the
+tester must hold it through the test cycle around each ``mgmt_clk`` edge.
+Over its 12,120 SE and test-enable pins the setup slack is +7.29 ns at SS
+and the hold slack +29.5 ps at FF (run 008).
+
+Five flip-flops stand outside the chains, because they have an asynchronous
+clear and ASAP7 has no scan flip-flop with one. They are given below.
+
+==============================  ============  ==========================================
+Instance                        Clock         Function
+==============================  ============  ==========================================
+``u_core_reset.meta``           ``core_clk``  core reset synchronizer, first stage
+``u_core_reset.sync``           ``core_clk``  core reset synchronizer, second stage
+``u_mgmt_reset.meta``           ``mgmt_clk``  management reset synchronizer, first stage
+``u_mgmt_reset.sync``           ``mgmt_clk``  management reset synchronizer, second stage
+``u_reg_mgmt.ready_first``      ``mgmt_clk``  core-ready level, first flip-flop, cleared
+                                              by ``core_rst_n``
+==============================  ============  ==========================================
+
+8 Power
+=======
+
+The block has one supply net of each kind, VDD and VSS, and the top
+connects them on the M9 straps, which are the supply pins of the abstract.
+The straps run north to south, 1.6 um wide at a pitch of 5.4 um for each
+net, and the two nets interleave 2.7 um apart. VDD has 42 straps and VSS
+43 (run 006), full height west of the notch and up to the notch in the arm
+below it. A mesh of the same straps on M8 runs east to west beneath them.
+The abstract obstructs M9 and Pad over the whole L, the straps included,
+and the top joins the straps from above through V9. How the bumps reach
+the straps must be agreed with integration (run 008).
+
+The drop analysis assumes bumps at a pitch of 40 um for each net, the two
+nets staggered by half a pitch (VDD at 10 um plus steps of 40 um in x and
+y, VSS at 30 um plus the same), each an assumed pad of 16 um that feeds
+every strap of its net beneath it. This gives 26 VDD and 20 VSS bump sites
+inside the L, feeding 78 and 56 points on the straps (run 006). Integration
+must confirm the pitch, the pad size and the sites, because a sparser feed
+raises the drop.
+
+The limit is a static drop of 2% on each rail, or 14 mV at the nominal
+0.7 V, for the supply path as a whole. The drops of the levels add, and
+the top must deliver the supply at the bump sites within what the block
+leaves of that limit. The figures of run 006 are given below. They rest on the
+assumed 3 mW a macro for the 21 SRAMs and are estimates.
+
+=========================================  ====================================
+Figure                                     Run 006
+=========================================  ====================================
+Static drop, VDD                           0.89% (6.26 mV)
+Static drop, VSS                           0.98% (6.83 mV)
+Left to the top, worst rail                1.02% (7.2 mV)
+Power on the bench workload, TT, ``func``  100.1 mW
+of which in the SRAMs                      69.2 mW
+of which leakage                           2.7 mW
+=========================================  ====================================
+
+The SRAM power is the assumed 3 mW a macro and what the kit's typical views
+state. Glitch power is left out, because the activity comes from a
+simulation without cell delays.
+
+9 Estimates and partial checks
+==============================
+
+Every figure that rests on the SRAMs' typical-only views is an estimate.
+These are the timing of every path through an SRAM at every corner, which
+carries the derate of 1.144 late and 0.90 early in place of a corner view,
+the SRAM power, and with it the workload power and the static drop of
+section 8. The models of section 1 use the same typical SRAM view at every
+corner.
+
+Sign-off checked some items only in part, as below.
+
+- DRC runs the deck on a fifth of the die's 10 um windows, drawn by seed.
+  In run 006, seeds 0 to 6 on one GDS found no marker and together reached
+  213 of the 393 windows outside the notch. A run of the flow's deck on the
+  whole die, with the GDS cut to M4 and above, found only the rules that
+  stock blocks break too. That deck does not report V7.M7.EN.1, so for
+  that rule the windows that no draw reached are unchecked.
+- LVS takes the SRAMs as black boxes with their LEF pins. Because ASAP7
+  has no LVS deck, the metal and vias of the GDS were traced to the cells'
+  pins and no device was extracted.
+- The antenna check of sign-off did not apply, because the kit has no
+  antenna rules.
+- Equivalence was proved with ``scan_en`` and ``scan_mode`` at 0, without
+  the ``scan_out`` ports. The chains are covered by a shift simulation
+  through every chain on the final netlist.
