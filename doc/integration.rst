@@ -17,11 +17,10 @@ The block is closed at SS, 0.63 V and 100 C, with a 1.0 GHz ``core_clk`` and
 an asynchronous 250 MHz ``mgmt_clk``, under the grade set-up of the block
 specification, section 6.1.
 
-Every figure below names the run that produced it. Run 006 is the run whose
-whole sign-off passed, and run 007 holds the reports for the review
-findings on that layout. Figures marked run 008 are derived from the flow's
-scripts for the layout that is being rebuilt, and will be read from its
-views.
+Every figure below names the run that produced it. Run 008 is the closure
+run, whose whole sign-off passed on the current layout, and its closure
+reports give the slacks by class. Run 006 was the signed-off layout before
+it.
 
 1 Views
 =======
@@ -180,7 +179,7 @@ to the top for routing between the straps (run 008).
 
 Each interface has its pins in one segment, and every signal pin is
 0.096 um long and reaches inward from its edge. The segments are given
-below, from the abstract of run 006. Positions are pin centres in um from
+below, from the abstract of run 008. Positions are pin centres in um from
 the origin.
 
 =========================  ================  =====  ============  =============  ==================  ========================
@@ -223,37 +222,39 @@ order. The supply pins are the M9 straps of section 8.
 ========
 
 ``core_clk`` and ``mgmt_clk`` enter on the north edge at x = 2.988 um and
-x = 3.468 um, on M5 (run 006). Each drives a separate tree inside the block, and
+x = 3.468 um, on M5 (run 008). Each drives a separate tree inside the block, and
 the top must deliver each clock with a transition within the 50 ps clock
 limit. Above the leaf buffers the clock nets run on M6 and M7, apart from
-pin access. In run 006 they held 1,836.7 um of wire on M6 and 2,294.4 um on
-M7, and no wire below M6 outside pin access.
+pin access. In run 008 they held 2,039.7 um of wire on M6 and 2,295.5 um on
+M7, and no wire below M6 outside pin access (``clock_wiring.txt``).
 
-The insertion delay of each clock in run 006 is given below, from the
+The insertion delay of each clock in run 008 is given below, from the
 clock pin to the registers and SRAM clock pins. The mean is the arrival at
 the registers that sign-off reports. The earliest and latest sinks are from
 the flow's latency report on the extracted layout, which applies the early
 derate to the earliest and the late derate to the latest. Their spread
 therefore holds the derates and is not the skew, which sign-off puts at
-10.7 ps.
+18.1 ps.
 
 ==============  ======  =======================  ==============  ==============
 Clock           Corner  Mean at the registers    Earliest sink   Latest sink
 ==============  ======  =======================  ==============  ==============
-``core_clk``    SS      270.2 ps                 215.5 ps        305.4 ps
-``core_clk``    TT      204.4 ps                 to be measured  to be measured
-``core_clk``    FF      167.1 ps                 134.8 ps        189.8 ps
-``mgmt_clk``    SS      139.2 ps                 123.5 ps        154.5 ps
-``mgmt_clk``    TT      105.5 ps                 to be measured  to be measured
-``mgmt_clk``    FF      86.2 ps                  76.0 ps         96.4 ps
+``core_clk``    SS      279.0 ps                 228.4 ps        320.9 ps
+``core_clk``    TT      213.9 ps                 not reported    not reported
+``core_clk``    FF      177.4 ps                 143.9 ps        203.7 ps
+``mgmt_clk``    SS      145.6 ps                 129.7 ps        160.3 ps
+``mgmt_clk``    TT      110.8 ps                 not reported    not reported
+``mgmt_clk``    FF      91.0 ps                  81.2 ps         100.1 ps
 ==============  ======  =======================  ==============  ==============
+
+The flow reports the earliest and latest sinks at SS and FF only.
 
 The port budgets of section 5 count from the mean arrival. The top must
 therefore balance the clock of each of its registers that launches into or
 captures from a block port to the block's clock pin plus the mean of the
-table. The block's 2,371 ``core_clk`` port registers lie within 4.6 ps of
-the mean at SS, and its 83 ``mgmt_clk`` port registers within 2.3 ps
-(run 006). Because the two clocks are asynchronous and no scan chain
+table. The block's 2,371 ``core_clk`` port registers lie within 7.8 ps of
+the mean at SS, and its 83 ``mgmt_clk`` port registers within 2.6 ps
+(run 008). Because the two clocks are asynchronous and no scan chain
 crosses between them, the top needs no balance between ``core_clk`` and
 ``mgmt_clk`` in either mode.
 
@@ -273,20 +274,24 @@ input transitions must stay within the 80 ps data limit. A weaker driver or
 a larger load is not covered by the block's sign-off and must be timed with
 the models.
 
-The budgets are given below with the worst slack inside the block at SS
-from run 007, on the layout of run 006. The structure behind each group is
-given in the block specification, section 6.3.
+The budgets are given below with the worst slack inside the block, setup at
+SS and hold at FF, from the closure report of run 008. The structure behind
+each group is given in the block specification, section 6.3.
 
 ==========================  ============  ========  ========  ============  ============
 Ports                       Clock         Period    Budget    Setup slack   Hold slack
 ==========================  ============  ========  ========  ============  ============
-``sch*`` data inputs        ``core_clk``  1000 ps   400 ps    +107.5 ps     +41.8 ps
-``sch*_tready``             ``core_clk``  1000 ps   400 ps    +390.1 ps     +157.8 ps
-``mac*`` data outputs       ``core_clk``  1000 ps   350 ps    +201.4 ps     +100.4 ps
-``mac*_tready``             ``core_clk``  1000 ps   350 ps    +121.8 ps     +57.9 ps
-``reg_*`` inputs            ``mgmt_clk``  4000 ps   2000 ps   +1491.1 ps    +40.3 ps
-``reg_ack``, ``reg_rdata``  ``mgmt_clk``  4000 ps   2000 ps   +1837.8 ps    +175.9 ps
+``sch*`` inputs             ``core_clk``  1000 ps   400 ps    +86.1 ps      +20.0 ps
+``sch*_tready``             ``core_clk``  1000 ps   400 ps    +207.6 ps     +70.2 ps
+``mac*`` outputs            ``core_clk``  1000 ps   350 ps    +182.0 ps     +29.3 ps
+``mac*_tready``             ``core_clk``  1000 ps   350 ps    +76.2 ps      +39.0 ps
+``reg_*`` inputs            ``mgmt_clk``  4000 ps   2000 ps   +1478.6 ps    +16.2 ps
+``reg_ack``, ``reg_rdata``  ``mgmt_clk``  4000 ps   2000 ps   +1529.2 ps    +79.0 ps
 ==========================  ============  ========  ========  ============  ============
+
+The worst ``mac*`` output path is the core reset's bound to ``mac1_tvalid``,
+and ``mac0_tready`` into lane 0's output slice is the worst path of the
+whole block.
 
 The scan ports carry chain data in the functional mode as well.
 ``scan_in[14:0]`` and ``scan_out[14:0]`` are timed there with 400 ps against
@@ -303,7 +308,7 @@ two-stage synchronizer inside the block. The top may therefore release
 them without regard to either clock. Each clock must run during its reset.
 Inside the block each reset reaches the synchronizer clears and the gated
 port outputs within one period of its domain, and the worst recovery slack
-of ``core_rst_n`` against that bound is +830.5 ps at SS (run 006). The
+of ``core_rst_n`` against that bound was +830.5 ps at SS in run 006. The
 minimum lengths and what each reset alone does at the ports are given
 below.
 
@@ -343,7 +348,7 @@ traffic, 40 under full traffic) in section 5.
 
 The block has full scan in 16 chains, 15 on ``core_clk`` and one on
 ``mgmt_clk``, and no chain mixes clocks. Chain *i* runs from ``scan_in[i]``
-to ``scan_out[i]``, all on the north segment. The chain lengths of run 006
+to ``scan_out[i]``, all on the north segment. The chain lengths of run 008
 are given below.
 
 =========  ============  ==========  ===========================
@@ -401,7 +406,7 @@ The block has one supply net of each kind, VDD and VSS, and the top
 connects them on the M9 straps, which are the supply pins of the abstract.
 The straps run north to south, 1.6 um wide at a pitch of 5.4 um for each
 net, and the two nets interleave 2.7 um apart. VDD has 42 straps and VSS
-43 (run 006), full height west of the notch and up to the notch in the arm
+43 (run 008), full height west of the notch and up to the notch in the arm
 below it. A mesh of the same straps on M8 runs east to west beneath them.
 The abstract obstructs M9 and Pad over the whole L, the straps included,
 and the top joins the straps from above through V9. How the bumps reach
@@ -411,23 +416,23 @@ The drop analysis assumes bumps at a pitch of 40 um for each net, the two
 nets staggered by half a pitch (VDD at 10 um plus steps of 40 um in x and
 y, VSS at 30 um plus the same), each an assumed pad of 16 um that feeds
 every strap of its net beneath it. This gives 26 VDD and 20 VSS bump sites
-inside the L, feeding 78 and 56 points on the straps (run 006). Integration
+inside the L, feeding 78 and 56 points on the straps (run 008). Integration
 must confirm the pitch, the pad size and the sites, because a sparser feed
 raises the drop.
 
 The limit is a static drop of 2% on each rail, or 14 mV at the nominal
 0.7 V, for the supply path as a whole. The drops of the levels add, and
 the top must deliver the supply at the bump sites within what the block
-leaves of that limit. The figures of run 006 are given below. They rest on the
+leaves of that limit. The figures of run 008 are given below. They rest on the
 assumed 3 mW a macro for the 21 SRAMs and are estimates.
 
 =========================================  ====================================
-Figure                                     Run 006
+Figure                                     Run 008
 =========================================  ====================================
 Static drop, VDD                           0.89% (6.26 mV)
-Static drop, VSS                           0.98% (6.83 mV)
-Left to the top, worst rail                1.02% (7.2 mV)
-Power on the bench workload, TT, ``func``  100.1 mW
+Static drop, VSS                           0.97% (6.81 mV)
+Left to the top, worst rail                1.03% (7.2 mV)
+Power on the bench workload, TT, ``func``  100.3 mW
 of which in the SRAMs                      69.2 mW
 of which leakage                           2.7 mW
 =========================================  ====================================
@@ -449,8 +454,9 @@ corner.
 Sign-off checked some items only in part, as below.
 
 - DRC runs the deck on a fifth of the die's 10 um windows, drawn by seed.
-  In run 006, seeds 0 to 6 on one GDS found no marker and together reached
-  213 of the 393 windows outside the notch. A run of the flow's deck on the
+  On the GDS of run 006, seeds 0 to 6 found no marker and together reached
+  213 of the 393 windows outside the notch; on that of run 008 the default
+  draw alone ran. A run of the flow's deck on the
   whole die, with the GDS cut to M4 and above, found only the rules that
   stock blocks break too. That deck does not report V7.M7.EN.1, so for
   that rule the windows that no draw reached are unchecked.

@@ -300,8 +300,8 @@ Coverage, lines and branches         99.87%, 99.71%         99.87%, 99.71%
 
 The clock latency and skews rose a little with the new placement after the
 floorplan change (the outline, rows and macros are unchanged), and every
-one stays inside its limit: the port skew against 30 ps, the clock slew at
-the tree pins at 37.0 ps worst against 50 ps.
+one stays inside its limit: the port skew against 50 ps on ``core_clk``,
+the clock slew at the tree pins at 37.0 ps worst against 50 ps.
 
 8 Not checked
 =============
