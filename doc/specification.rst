@@ -801,5 +801,5 @@ Clock slew report on the final layout         clock slew at every tree pin, at e
 Scan shift simulation                         every chain shifts
 Four-state simulation                         no control output is unknown after reset
 Abstract check                                the LEF abstract matches the outline and pin
-                                              edges
+                                              edges, and every signal pin is reachable
 ============================================  ==============================================
