@@ -573,6 +573,13 @@ below. Its cell area is that of the netlist at RTL freeze, with each
 flip-flop counted at its scan twin's size, and it holds a margin of 1.08 um
 between the die and the core.
 
+In the layout database the die is the bounding box, and the core and its
+rows are the L. The notch is closed on every routing layer by obstructions
+that stand 0.08 um off the notch edges, so that a pin ending on a notch
+edge keeps the spacing that wide metal needs. A polygonal die is not used,
+because every reader of it draws an obstruction flush with the notch edges
+(run 008). The LEF abstract gives the L by its obstructions.
+
 ==============================  ==================================
 Quantity                        At RTL freeze
 ==============================  ==================================
