@@ -455,8 +455,8 @@ Sign-off checked some items only in part, as below.
 
 - DRC runs the deck on a fifth of the die's 10 um windows, drawn by seed.
   On the GDS of run 006, seeds 0 to 6 found no marker and together reached
-  213 of the 393 windows outside the notch; on that of run 008 the default
-  draw alone ran. A run of the flow's deck on the
+  213 of the 393 windows outside the notch. On the release GDS of runs 008
+  and 009, seeds 0 to 6 found no marker either. A run of the flow's deck on the
   whole die, with the GDS cut to M4 and above, found only the rules that
   stock blocks break too. That deck does not report V7.M7.EN.1, so for
   that rule the windows that no draw reached are unchecked.

@@ -57,8 +57,11 @@ and of ``runs/signoff.csv`` were compared with ``report.json`` and agree.
 
 Not checked in this run:
 
-- drc ran on the default draw of 92 of the 456 windows; no other seed was
-  drawn on this GDS.
+- drc ran on the default draw of 92 of the 456 windows. Seeds 1 to 6 were
+  drawn afterwards on the same GDS (``signoff run --only drc --seed N``,
+  about 7 minutes each) and judged no marker either; the windows that the
+  seven draws reached together were not counted, and those that none
+  reached are unchecked.
 - The failing cases of the own checks (``make checks-fail-cases``,
   ``closure-reports-fail-cases`` and ``bench-fail-cases``) are not part of
   ``make signoff``; they ran on run 008's layout and ``bench-fail-cases``
