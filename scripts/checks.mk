@@ -198,8 +198,7 @@ bench-fail-cases: $(RTL_FILES) $(SRAM_MODELS) $(CELL_MODELS) $(BENCH_CASES) tb/t
 	    echo tb/txas_model_pkg.sv; echo tb/balloch_txas_tb.sv; } > $$folder/files.f; \
 	  plusargs=$$(sed -n 's/^# run: //p' $$case); \
 	  test -n "$$plusargs" || { echo "$$case has no run: line"; exit 1; }; \
-	  $(POPPY) sim -f $$folder/files.f --top balloch_txas_tb --seed 1 -nospecify --threads $(CHECK_THREADS) \
-	    $$plusargs > $$folder/run.log 2>&1; \
+	  $(call simulate,$$folder/files.f,balloch_txas_tb,$$folder/run.log,$$plusargs); \
 	  status=$$?; grep -q "^BENCH FAIL" $$folder/run.log && status=1; \
 	  echo $$status > $$folder/status; \
 	done
