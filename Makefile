@@ -248,3 +248,10 @@ FORCE:
 
 clean-pd:
 	rm -rf $(PD_DIR)
+
+# ======================================================================
+# Release 1.1
+# ======================================================================
+
+# The first ECO, on release 1.0's layout; it needs the stages above
+include scripts/eco1.mk
