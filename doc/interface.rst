@@ -103,7 +103,10 @@ Address            Access  Register
 =================  ======  =======================================================================
 
 A MAC way *w* at or above ``MAC_WAYS`` is unmapped. The entry formats are
-those of the specification's section 2.9. A table entry is written whole in
+those of the specification's section 2.9. A MAC entry whose SA has the group
+bit set (SA bit 40, which is bit 8 of STAGE1) is written and stored
+unchanged. From release 1.1 a frame with such an SA is a spoof drop whatever
+the table holds; release 1.0 passes it when a valid way holds its SA and gVF. A table entry is written whole in
 one SRAM write, at the access to its address, so the staging registers may
 be written in any order beforehand and keep their values afterwards. The
 STAGE and CLASS registers are 0 after a core reset.
@@ -120,6 +123,8 @@ Case                                        Outcome
 Table write and a lookup of the same        The write takes a free slot. A lookup in an earlier slot
 entry                                       reads the old entry and one in a later slot the new, whole.
                                             Which side of the write a frame falls on is free.
+MAC write and a lookup of a frame with a    From release 1.1 the frame is a spoof drop on either side of
+group SA at the same index                  the write, whatever the old and new entries hold.
 Policy write and a frame of that VF         The frame follows the old entry or the new one whole. A frame
 in flight                                   whose travelling mode differs from the entry that it reads is
                                             a tag and EtherType drop.

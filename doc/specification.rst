@@ -137,9 +137,13 @@ partial last beat.
 Each frame gets exactly one verdict, decided in the order below.
 
 1. A runt is a tag and EtherType drop. It takes no spoof check.
-2. The spoof check: the frame passes it if one valid way of the MAC allow
-   list at index hash_mac(SA, gVF) holds this SA and this gVF. Otherwise it is
-   a spoof drop.
+2. The spoof check: the frame passes it if its SA is an individual address
+   and one valid way of the MAC allow list at index hash_mac(SA, gVF) holds
+   this SA and this gVF. Otherwise it is a spoof drop. An SA with the group
+   bit set (SA bit 40, the I/G bit of byte 6, as in the broadcast SA) is never
+   the address of one station, so it fails the check whatever the allow list
+   holds. Release 1.0 lacks this group-bit rule and passes such a frame when a
+   valid way holds its SA and gVF.
 3. The policy check: the tag mode that travels with the frame (section 2.6)
    must equal the mode in the policy entry that the lookup reads. Otherwise
    the frame is a tag and EtherType drop.
@@ -167,6 +171,8 @@ policy      gVF
 
 A set of entries that share an index and exceed its ways cannot all be held.
 The driver then refuses the entry, because the block has no overflow store.
+SA bit 40 lies in SA[47:40], so an SA and its copy with the group bit flipped
+read indices that differ in bit 0.
 
 2.6 Tag mode in the lane
 ------------------------
@@ -276,7 +282,9 @@ Counters        ``fakeram7_128x64``   8        64-bit count
 ==============  ====================  =======  =========================================
 
 Bits that the table does not name are reserved. Software writes them as 0,
-and the block ignores them.
+and the block ignores them. A MAC entry whose SA has the group bit set is
+written and stored unchanged, but from release 1.1 no frame passes the spoof
+check on it.
 
 The EtherType class table holds 16 entries in flip-flops. Entry *i* has a
 16-bit value and a 16-bit mask, and matches EtherType *e* when (*e* ^
@@ -810,3 +818,55 @@ Four-state simulation                         no control output is unknown after
 Abstract check                                the LEF abstract matches the outline and pin
                                               edges, and every signal pin is reachable
 ============================================  ==============================================
+
+12 Changes after release
+========================
+
+12.1 ECO procedure
+------------------
+
+A change to a released layout is made as an ECO, so that the released
+RTL, bench and scripts stay as they are and ``make signoff`` still
+rebuilds the released database. The RTL, reference model and bench changes
+stand as patches in ``eco/``, which make applies to a copy under
+``build/``. The copy is synthesized with the released synthesis script,
+and that netlist is the reference that the ECO layout must equal.
+
+The ECO is a scripted stage on the released routed and repaired database,
+before fill. It adds the fewest gates that make the layout equal to the
+reference netlist, legalizes them with every other cell locked, takes up
+the wires of the nets whose pins changed and routes again, then fills and
+writes the DEF, netlist and GDS as the flow does. The released layout has
+no spare cells, so an ECO may add cells on the base layers and wires on
+any signal layer (an all-layer ECO). The supply straps on M8 and M9 are
+never touched. Each ECO has its own sign-off configuration with the
+released limits, a frozen table against its start database and bounds of
+its own on cells added, cells moved and nets routed again.
+
+12.2 Releases
+-------------
+
+The releases are listed below.
+
+=======  ========================================  ===============================
+Release  Change                                    Layout
+=======  ========================================  ===============================
+1.0      first release                             full flow
+1.1      an SA with the group bit set is a spoof   ECO 1 on the 1.0 layout, four
+         drop (section 2.4)                        AND2 gates
+=======  ========================================  ===============================
+
+Release 1.1 changes nothing else. The verdict order, the counters, the
+ways and indices that a lookup reads, the SRAM enables of section 2.12,
+the register map and tables, latency, throughput, ports, outline, pins
+and the clock trees are those of release 1.0.
+
+In the release 1.0 layout, each MAC way's hit flip-flop takes its next
+state from a gate with a load product (``fetch_valid`` and the compare)
+and a hold product (not ``fetch_valid`` and the flip-flop's own value).
+ECO 1 gives each pair of ways one AND2 of ``fetch_valid`` and the
+inverted output of that pair's copy of SA bit 40, and feeds it to the
+load product in place of ``fetch_valid``. A group SA then loads 0 into
+every way's hit, so the way OR of the next cycle fails the spoof check.
+The gates lie off the compare's path, between two flip-flop outputs and
+the load product.
