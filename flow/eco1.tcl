@@ -287,7 +287,7 @@ set neighbours [lmap name $rerouted {
   set name
 }]
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 source constraints/balloch_txas_func.sdc
 
 set report [open $build_dir/reports/eco1.txt w]
