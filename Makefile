@@ -202,13 +202,15 @@ check-floorplan-cases: $(PD_DIR)/5_place.odb
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-signoff ci-equivalence ci-early
+.PHONY: ci ci-signoff ci-equivalence ci-early ci-eco1
 
 # The README's test command: function checks, the flow through placement,
 # the placed netlist against the RTL, the early sign-off on the placed
 # layout, the floorplan and scan check, the four-state run and the bench's
-# seeded faults
-ci: ci-signoff place ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate bench-fail-cases
+# seeded faults, then the function checks of release 1.1's patched copy
+# and its bench cases
+ci: ci-signoff place ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate bench-fail-cases \
+    ci-eco1 eco1-bench-fail-cases
 
 ci-signoff:
 	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
@@ -222,6 +224,11 @@ ci-early: $(PD_DIR)/5_place.odb
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
+ci-eco1: eco1-src
+	signoff run signoff/balloch_txas_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/eco1
+
+CI_ECO1_CHECKS ?= lock,design,bench
+
 # ======================================================================
 # Sign-off
 # ======================================================================
@@ -230,13 +237,16 @@ SIGNOFF_DIR := build/signoff/balloch_txas
 
 .PHONY: signoff
 
-# From synthesis to GDS with the ECO, then the sign-off command with the
-# release bars and the project's own measurements and closure reports;
-# a failure of either fails the target, after both have run
-signoff: final
+# Release 1.0 from synthesis to GDS with its repair ECO, and release 1.1's
+# ECO on that layout. Each then gets the sign-off command with the release
+# bars and the project's own measurements; 1.0 also its closure reports,
+# 1.1 its bench cases. Any failure fails the target, after all have run.
+signoff: final eco1-final
 	@status=0; \
 	signoff run signoff/balloch_txas.toml --release --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory checks fourstate closure-reports || status=1; \
+	signoff run signoff/balloch_txas_eco1.toml --release --out $(ECO1_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks eco1-fourstate eco1-bench-fail-cases || status=1; \
 	exit $$status
 
 # ======================================================================

@@ -25,7 +25,9 @@ $(ECO1_DIR)/src.key: $(ECO1_PATCHES) $(ECO1_BASE) scripts/eco1.mk scripts/eco1_d
 	@sha256sum $(ECO1_PATCHES) $(ECO1_BASE) scripts/eco1.mk scripts/eco1_design.py > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# A patch that does not apply exactly, with no offset or fuzz, fails
+# A patch that does not apply exactly, with no offset or fuzz, fails. The
+# SRAM models include the model registry by its path from the checkout's
+# root, so the copied models are pointed at the copy's registry.
 $(ECO1_DESIGN): $(ECO1_DIR)/src.key
 	@rm -rf $(ECO1_SRC)
 	@mkdir -p $(ECO1_SRC)
@@ -36,6 +38,7 @@ $(ECO1_DESIGN): $(ECO1_DIR)/src.key
 	    || { echo "$$patch does not apply to release 1.0"; cat $(ECO1_DIR)/patch.log; rm -rf $(ECO1_SRC); exit 1; }; \
 	  echo "applied $$patch"; \
 	done
+	@sed -i 's|^`include "tb/models/|`include "$(ECO1_SRC)/tb/models/|' $(ECO1_SRC)/tb/models/*.sv
 	@python3 scripts/eco1_design.py design.json $(ECO1_SRC) > $@.new && mv $@.new $@
 
 # The copy's RTL files, in design.json's order
@@ -109,5 +112,73 @@ $(ECO1_PD)/final.gds: $(ECO1_PD)/final.def flow/stream.py
 	  -rd black_boxes="$(SRAM_VIEWS)" > $(ECO1_PD)/logs/stream.log 2>&1 \
 	  || { tail -20 $(ECO1_PD)/logs/stream.log; exit 1; }
 	@tail -1 $(ECO1_PD)/logs/stream.log
+
+# ======================================================================
+# Own checks and views of the ECO layout
+# ======================================================================
+
+# The release targets run again on the ECO layout, each in folders of its
+# own. The scan chains are release 1.0's, which the ECO keeps.
+ECO1_SIGNOFF_DIR := build/signoff/balloch_txas_eco1
+ECO1_LAYOUT_VARS := CHECK_DB=$(ECO1_PD)/9_final.odb CHECK_NETLIST=$(ECO1_PD)/final.v \
+                    FINAL_GDS=$(ECO1_PD)/final.gds CHECKS_DIR=$(ECO1_DIR)/checks \
+                    VIEWS_DIR=$(ECO1_DIR)/views ECO1_LAYOUT=1
+
+.PHONY: eco1-checks eco1-fourstate eco1-views eco1-bench-fail-cases
+
+eco1-checks:
+	@$(MAKE) --no-print-directory checks $(ECO1_LAYOUT_VARS)
+
+eco1-fourstate: $(ECO1_DESIGN)
+	@$(MAKE) --no-print-directory fourstate CHECKS_DIR=$(ECO1_DIR)/checks RTL_FILES="$(ECO1_RTL_FILES)"
+
+eco1-views:
+	@$(MAKE) --no-print-directory views $(ECO1_LAYOUT_VARS)
+
+# make views builds the ECO's views beside release 1.0's
+ifndef ECO1_LAYOUT
+views: eco1-views
+endif
+
+# ======================================================================
+# Bench cases of the patched copy
+# ======================================================================
+
+# Each case runs the patched bench and model against RTL that must fail
+# it: release 1.0's own RTL, and the patched RTL with a seeded fault. The
+# run named on the case's "run:" line must fail with its "expect:"
+# pattern. The 1.0 case is kept as the record that the new phase fails
+# without the change.
+ECO1_CASES       := $(sort $(wildcard eco/cases/bench_*.patch))
+ECO1_SRAM_MODELS := $(addprefix $(ECO1_SRC)/,$(SRAM_MODELS))
+ECO1_CASES_DIR   := $(ECO1_DIR)/cases
+
+define eco1_case_files
+	{ printf "%s\n" $(1); printf '%s\n' $(ECO1_SRAM_MODELS); grep SEQ $(CELL_MODELS); \
+	  echo $(ECO1_SRC)/tb/txas_model_pkg.sv; echo $(ECO1_SRC)/tb/balloch_txas_tb.sv; } > $(2)
+endef
+
+eco1-bench-fail-cases: $(ECO1_DESIGN) $(CELL_MODELS) $(ECO1_CASES) eco/release_1_0.case
+	@for case in eco/release_1_0.case $(ECO1_CASES); do \
+	  name=$$(basename $$case | sed 's/\.[a-z]*$$//'); \
+	  folder=$(ECO1_CASES_DIR)/$$name; \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  if [ $$case = eco/release_1_0.case ]; then \
+	    $(call eco1_case_files,$(ECO1_RTL),$$folder/files.f); \
+	  else \
+	    cp -r $(ECO1_SRC)/rtl $$folder/rtl; \
+	    patch -s -p1 -F0 -d $$folder < $$case || exit 1; \
+	    $(call eco1_case_files,$(addprefix $$folder/,$(ECO1_RTL)),$$folder/files.f); \
+	  fi; \
+	  plusargs=$$(sed -n 's/^# run: //p' $$case); \
+	  test -n "$$plusargs" || { echo "$$case has no run: line"; exit 1; }; \
+	  $(call simulate,$$folder/files.f,balloch_txas_tb,$$folder/run.log,$$plusargs); \
+	  status=$$?; grep -q "^BENCH FAIL" $$folder/run.log && status=1; \
+	  echo $$status > $$folder/status; \
+	done
+	@for case in eco/release_1_0.case $(ECO1_CASES); do \
+	  folder=$(ECO1_CASES_DIR)/$$(basename $$case | sed 's/\.[a-z]*$$//'); \
+	  $(MAKE) --no-print-directory bench-case-verdict CASE=$$case LOG=$$folder/run.log STATUS=$$(cat $$folder/status) || exit 1; \
+	done
 
 .DEFAULT_GOAL := $(eco1_default_goal)
