@@ -18,7 +18,9 @@ and held.
 The findings are given below. Rows R1 to R12 are those of the review, rows
 C1 to C4 were found by a second reading of the plan, and rows L1 to L8 by
 later tests and runs, each of which changed the design or the
-specification.
+specification. Rows E1 to E10 are the hazards that release 1.1's change
+meets (specification, section 12): E1 to E4 were found by a review of the
+change before it was made, and E5 to E10 while it was made.
 
 ====  ======================================  ========  ======================================  ==========================
 #     Failing case                            Severity  Fix                                     Test or run
@@ -151,6 +153,52 @@ L8    Counter carry and wrap were never       minor     None in the design. The 
       survived, because they changed only               edge comes without ``ce_in`` and that   fail-cases``
       idle pins.                                        no SRAM is clocked when idle
                                                         (specification, section 2.12).
+E1    The lock check passes a configuration   serious   The ECO configuration includes the      sign-off ``lock`` on the
+      only if it includes the locked limits             locked limits file of its own name,     ECO configuration, in CI
+      of its own name, so an ECO                        which includes the released limits
+      configuration that includes the                   unchanged.
+      released limits alone fails.
+E2    MAC entries are write-only at the       serious   The bench checks the stored word in     ``+test=race`` (group-bit
+      register port, so a bench that reads              the SRAM model and reads back STAGE1,   phase)
+      back a group-bit entry reads 0 and                whose bit 8 is SA bit 40.
+      cannot see it stored unchanged.
+E3    Flipping SA bit 40 flips bit 0 of the   serious   The bench writes a group entry where    ``+test=race`` (group-bit
+      MAC index, so an entry that differs               an individual frame looks and an        phase), case ``bench_
+      from the frame's SA only in the group             individual entry where a group frame    group_bit_not_compared``
+      bit lies at another index. A test                 looks. A fault that replaces the bit-
+      that writes it at its own index never             40 compare by NOT SA[40] must fail it.
+      meets the frame and cannot fail.
+E4    An incremental detailed route moves     minor     The bound on nets routed again is       run 010 ECO report, sign-
+      more nets than the patch touches                  taken from the recorded trial: 12       off ``frozen`` and
+      (neighbours and clock leaf wires), so             nets with changed pins and 3            ``goals``
+      a bound of the changed nets alone                 neighbours, one a clock leaf net.
+      fails.
+E5    Synthesis built each way's hit from a   serious   The stage names, for each way, the pin  sign-off ``equiv`` and
+      different gate (AO32 with its pins in             where ``fetch_valid`` enters the load   ``rtl`` on the ECO layout
+      another order, or an AO21 behind an               product, and fails unless that pin
+      AND3), so one rewiring rule for all               carries ``fetch_valid`` and its gate
+      ways breaks some of them.                         feeds that way alone.
+E6    Gating ``fetch_valid`` into both        serious   Only the load product gets the gated    sign-off ``equiv`` on the
+      products of a hit's next-state gate               term, so the flip-flop loads 0 for a    ECO layout
+      holds the old hit for a group SA, so              group SA.
+      a group frame after an individual one
+      from the same way passes.
+E7    A runt whose SA bytes carry the group   minor     None in the design: the runt check      ``+test=race`` (group-bit
+      bit could become a spoof drop if the              comes first (specification, section     phase)
+      group rule were placed ahead of the               2.4).
+      verdict order.
+E8    The 1.0 reference netlist and the       minor     The patched copy is synthesized anew    sign-off ``equiv`` (ECO
+      patched one differ in 273 cells,                  and serves only as the proof's          layout against the
+      though the RTL differs in one term,               reference. The layout keeps its 1.0     patched netlist)
+      because synthesis restructures.                   cells and adds four.
+E9    The ECO stage's first timing        minor     The stage extracts for timing, as the   run 010 ECO report, sign-
+      report, extracted in the session that             final stage does. Its figures then      off ``slack`` on the ECO
+      routed without the timing mode, read              equal the final stage's and sign-       layout
+      FF hold 22 ps worse (-5.9 ps) than                off's.
+      the final stage (+16.3 ps).
+E10   A group-bit phase that also passes on   serious   The patched bench and model run         case ``release_1_0``
+      release 1.0's RTL shows nothing about             against release 1.0's RTL, and the      (``make eco1-bench-fail-
+      the change.                                       group-bit phase must fail there.        cases``, in CI)
 ====  ======================================  ========  ======================================  ==========================
 
 The last column names the run or report that covers each row. Whether each

@@ -134,6 +134,34 @@ Input drive           ``BUFx2_ASAP7_75t_L`` on every       Liberty model: indexe
                       input                                slew that the top delivers           counts, as it should
 ====================  ===================================  ===================================  ==========================  =======================
 
+1.2 Release 1.1 views
+---------------------
+
+Release 1.1 is the release 1.0 layout with ECO 1, which adds four AND2
+gates and routes 15 nets again (block specification, section 12). ``make
+views`` writes its views into ``build/eco1/views`` beside release 1.0's,
+from the ECO layout, with the same scripts. The table below says which of
+them differ from release 1.0's (run 010, by their sha256).
+
+=================================  =========  ==============================================
+File                               Changed    Difference
+=================================  =========  ==============================================
+``balloch_txas.lef``               no         the same abstract, pins and obstructions
+``grade.tcl``                      no
+``balloch_txas.gds``               yes        four gates, their wires and the fill around
+                                              them
+``balloch_txas.v``                 yes        four gates and their nets
+``balloch_txas_*.lib``             yes        area 0.35 um2 larger, and arcs within 0.02 ps
+                                              of release 1.0's
+``balloch_txas_*.spef``            yes        the 15 nets routed again
+``balloch_txas_{func,shift}.sdc``  yes        port delays moved by under 0.001 ps, because
+                                              one clock leaf net was routed again
+``clock_wiring.txt``               yes        the same clock leaf net
+=================================  =========  ==============================================
+
+A top that was closed on release 1.0's views needs no change of outline,
+pins, supply access or budgets for release 1.1.
+
 2 Outline and keep-outs
 =======================
 
