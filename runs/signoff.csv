@@ -14,3 +14,18 @@ balloch_txas,setup_slack_ns,0.078518
 balloch_txas,synth_cells,39474
 balloch_txas,timed_endpoints,63363
 balloch_txas,wire_length_um,450846
+balloch_txas_eco1,bench_beats_per_cycle,1
+balloch_txas_eco1,bench_latency_cycles,11
+balloch_txas_eco1,cell_area_um2,9638.81
+balloch_txas_eco1,core_area_um2,42334.5
+balloch_txas_eco1,die_area_um2,43233.8
+balloch_txas_eco1,excepted_endpoints,3516
+balloch_txas_eco1,exceptions,21
+balloch_txas_eco1,hold_slack_ns,0.015876
+balloch_txas_eco1,max_delays_ns,15
+balloch_txas_eco1,period_ns,1
+balloch_txas_eco1,power_mw,100.268
+balloch_txas_eco1,setup_slack_ns,0.078518
+balloch_txas_eco1,synth_cells,39201
+balloch_txas_eco1,timed_endpoints,63363
+balloch_txas_eco1,wire_length_um,450932
