@@ -159,9 +159,9 @@ E1    The lock check passes a configuration   serious   The ECO configuration in
       configuration that includes the                   unchanged.
       released limits alone fails.
 E2    MAC entries are write-only at the       serious   The bench checks the stored word in     ``+test=race`` (group-bit
-      register port, so a bench that reads              the SRAM model and reads back STAGE1,   phase)
-      back a group-bit entry reads 0 and                whose bit 8 is SA bit 40.
-      cannot see it stored unchanged.
+      register port, so a bench that reads              the SRAM model, which reports each      phase), case ``bench_
+      back a group-bit entry reads 0 and                write to the model registry, and reads  group_entry_not_stored``
+      cannot see it stored unchanged.                   back STAGE1, whose bit 8 is SA bit 40.
 E3    Flipping SA bit 40 flips bit 0 of the   serious   The bench writes a group entry where    ``+test=race`` (group-bit
       MAC index, so an entry that differs               an individual frame looks and an        phase), case ``bench_
       from the frame's SA only in the group             individual entry where a group frame    group_bit_not_compared``

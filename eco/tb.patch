@@ -73,7 +73,7 @@
            return;
          end
          settle_drop(frame);
-@@ -3029,6 +3052,398 @@
+@@ -3029,6 +3052,443 @@
      gen_remaining[1] = 0;
      quiesce();
      check_counters(all_vfs);
@@ -117,10 +117,50 @@
 +    end while (way < 0);
 +  endfunction
 +
++  // MAC entries are write-only at the port, so each entry that the given
++  // accesses wrote, {STAGE1, data}, is checked against the word that its
++  // way's SRAM model stored. Every entry's STAGE1 write is in the same list.
++  function automatic void check_stored_entries(input tb_op ops[$]);
++    logic [31:0]  stage;
++    logic [127:0] word;
++    int           way;
++    int           index;
++    int           id;
++    stage = 32'd0;
++    foreach (ops[i]) begin
++      if (!ops[i].we) begin
++        continue;
++      end
++      if (ops[i].addr == ADDR_STAGE1) begin
++        stage = ops[i].wdata;
++      end
++      if (ops[i].addr < ADDR_MAC || ops[i].addr >= ADDR_VLAN) begin
++        continue;
++      end
++      way   = (ops[i].addr - ADDR_MAC) / 256;
++      index = ops[i].addr % 256;
++      id    = txas_sram_pkg::find($sformatf("g_mac_way[%0d].", way));
++      if (id < 0) begin
++        fail($sformatf("no single SRAM model found for MAC way %0d", way));
++        return;
++      end
++      if (!txas_sram_pkg::stored_word(id, index, word)) begin
++        fail($sformatf("stored MAC entry, way %0d index %0d: %h written, no word stored there", way, index,
++                       {stage, ops[i].wdata}));
++        return;
++      end
++      if (word[63:0] !== {stage, ops[i].wdata}) begin
++        fail($sformatf("stored MAC entry, way %0d index %0d: %h written, %h stored", way, index,
++                       {stage, ops[i].wdata}, word[63:0]));
++        return;
++      end
++      $display("stored MAC entry, way %0d index %0d: %h as written, SA %s", way, index, word[63:0],
++               mac_text(word[47:0]));
++    end
++  endfunction
++
 +  // Group-bit entry through the port, with STAGE1 read back before and
-+  // after the table write. The entry itself is write-only, and the bench
-+  // does not reach into the SRAM models, so the stored group bit shows only
-+  // through the frames of the group-bit-only case.
++  // after the table write, and the stored word checked in the SRAM model
 +  task automatic write_group_entry(input int way, input int index, input logic [47:0] sa, input logic [7:0] gvf,
 +                                   input logic [6:0] reserved);
 +    tb_op        ops[$];
@@ -130,6 +170,7 @@
 +    ops.insert(1, make_op(1'b0, ADDR_STAGE1, 32'd0, CHECK_MODEL));
 +    ops.push_back(make_op(1'b0, ADDR_STAGE1, 32'd0, CHECK_MODEL));
 +    run_ops(ops, 1'b1);
++    check_stored_entries(ops);
 +    if (ops[1].rdata != stage || ops[3].rdata != stage || !ops[3].rdata[8]) begin
 +      fail($sformatf("STAGE1 of the group entry %s reads %h before and %h after the table write, %h written",
 +                     mac_text(sa), ops[1].rdata, ops[3].rdata, stage));
@@ -242,6 +283,7 @@
 +      end
 +      add_mac_entry(ops, way[0], index, individual[i], vfs[i].gvf, 1'b1, 7'd0);
 +      run_ops(ops, 1'b1);
++      check_stored_entries(ops);
 +      write_group_entry(way[1], index, multicast[i], vfs[i].gvf, i % 2 == 1 ? 7'(rnd()) : 7'd0);
 +      write_group_entry(way[2], index, BROADCAST, vfs[i].gvf, 7'd0);
 +      $display("group SA entries, lane %0d VF %0d mode %0d, index %0d: individual %s in way %0d, multicast %s in way %0d, broadcast in way %0d, STAGE1 read back as written",
@@ -349,6 +391,7 @@
 +      ops.delete();
 +      add_mac_entry(ops, entry_way, index, entry_sa, vfs[i].gvf, 1'b1, 7'd0);
 +      run_ops(ops, 1'b1);
++      check_stored_entries(ops);
 +      for (int n = 0; n < 2; n++) begin
 +        frames.push_back(group_frame(vfs[i], sa, n == 1,
 +                                     $sformatf("group SA %s meets the entry %s at index %0d", mac_text(sa),
@@ -403,6 +446,7 @@
 +      ops.delete();
 +      add_mac_entry(ops, way[l], index[l], sa[l], racer[l].gvf, 1'b1, 7'd0);
 +      run_ops(ops, 1'b1);
++      check_stored_entries(ops);
 +      read_counts(racer[l], opening[l]);
 +      saved[l] = lane_vfs[l];
 +      lane_vfs[l].delete();
@@ -425,6 +469,7 @@
 +      writes.push_back(ops[1]);
 +      write_lane.push_back(l);
 +      run_ops(ops, 1'b1);
++      check_stored_entries(ops);
 +    end
 +    wait_cycles(rnd_range(20, 60));
 +    gen_remaining[0] = 0;
@@ -472,3 +517,51 @@
    endtask
  
    // --------------------------------------------------------------------
+--- a/tb/models/fakeram_256x64.sv
++++ b/tb/models/fakeram_256x64.sv
+@@ -34,11 +34,13 @@
+     txas_sram_pkg::clock_edge(sram_id, ce_in);
+     while (txas_sram_pkg::take_preset(sram_id, preset_address, preset_data)) begin
+       mem[preset_address] = preset_data[63:0];
++      txas_sram_pkg::note_write(sram_id, preset_address, preset_data[63:0]);
+     end
+     if (ce_in) begin
+       rd_out <= mem[addr_in];
+       if (we_in) begin
+         mem[addr_in] = wd_in;
++        txas_sram_pkg::note_write(sram_id, int'(addr_in), wd_in);
+       end
+     end else begin
+       rd_out <= {64{1'bx}};
+--- a/tb/models/txas_sram_pkg.svh
++++ b/tb/models/txas_sram_pkg.svh
+@@ -85,6 +85,29 @@
+   endfunction
+ 
+   // ====================================================================
++  // Stored words
++  // ====================================================================
++
++  // A model that reports its writes keeps here the last word stored at each
++  // address. The bench checks table entries against it, because some tables
++  // are write-only at the register port.
++  logic [127:0]  stored_words[longint];
++
++  function automatic void note_write(input int id, input int address, input logic [127:0] data);
++    if (id >= 0) begin
++      stored_words[{32'(id), 32'(address)}] = data;
++    end
++  endfunction
++
++  function automatic bit stored_word(input int id, input int address, output logic [127:0] data);
++    if (!stored_words.exists({32'(id), 32'(address)})) begin
++      return 1'b0;
++    end
++    data = stored_words[{32'(id), 32'(address)}];
++    return 1'b1;
++  endfunction
++
++  // ====================================================================
+   // Presets
+   // ====================================================================
+ 
