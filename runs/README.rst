@@ -25,4 +25,5 @@ Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area
 007     bbe7a95     reports       +77.8   0        +11.4   --        --     9,577    ``007_review_findings.rst``
 008     4dbdbf3     sign-off      +78.5   0        +15.9   0         0      9,638    ``008_closure.rst``
 009     1366c1d     release       +78.5   0        +15.9   0         0      9,638    ``009_release.rst``
+010     99a89e4     ECO 1         +78.5   0        +15.9   0         0      9,639    ``010_eco1.rst``
 ======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
