@@ -191,7 +191,7 @@ E8    The 1.0 reference netlist and the       minor     The patched copy is synt
       patched one differ in 273 cells,                  and serves only as the proof's          layout against the
       though the RTL differs in one term,               reference. The layout keeps its 1.0     patched netlist)
       because synthesis restructures.                   cells and adds four.
-E9    The ECO stage's first timing        minor     The stage extracts for timing, as the   run 010 ECO report, sign-
+E9    The ECO stage's first timing            minor     The stage extracts for timing, as the   run 010 ECO report, sign-
       report, extracted in the session that             final stage does. Its figures then      off ``slack`` on the ECO
       routed without the timing mode, read              equal the final stage's and sign-       layout
       FF hold 22 ps worse (-5.9 ps) than                off's.

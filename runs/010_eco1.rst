@@ -100,27 +100,25 @@ MAC words (section 5) came after it, and ``--only design,bench,gatesim,
 mutants,coverage`` passed with it, the netlist runs of the bench included.
 The figures are given below beside release 1.0's (run 009).
 
-===================================  ===============  ===============
-Figure                               Release 1.0      ECO 1
-===================================  ===============  ===============
-Setup slack, func, SS                +78.5 ps         +78.5 ps
-Hold slack, func, SS                 +39.7 ps         +39.7 ps
-Hold slack, func and shift, FF       +15.9 ps         +15.9 ps
-Setup slack, shift, SS               +697.0 ps        +697.0 ps
-Clock skew, port skew                18.1 ps, 11.1 ps 18.1 ps, 11.1 ps
-Static IR drop, worst rail           0.97%            0.97%
-Power, workload                      100.3 mW         100.3 mW
-Cells after synthesis, placed        39,474, 56,722   39,201, 56,726
-Cell area                            9,638.5 um2      9,638.8 um2
-Router markers, drc markers judged   0, 0             0, 0
-Mutants caught, all and control      30, 19 of 20     30, 19 of 20
-Coverage, lines and branches         99.87%, 99.71%   99.87%, 99.71%
-Cells added, removed, resized        --               4, 0, 0
-Cells moved, nets routed again       --               0, 15
-Frozen: ports, pins, pin order,      --               0 changes each
-outline, clock tree, placement,
-M8, V8, M9
-===================================  ===============  ===============
+===================================  ==================  ==================
+Figure                               Release 1.0         ECO 1
+===================================  ==================  ==================
+Setup slack, func, SS                +78.5 ps            +78.5 ps
+Hold slack, func, SS                 +39.7 ps            +39.7 ps
+Hold slack, func and shift, FF       +15.9 ps            +15.9 ps
+Setup slack, shift, SS               +697.0 ps           +697.0 ps
+Clock skew, port skew                18.1 ps, 11.1 ps    18.1 ps, 11.1 ps
+Static IR drop, worst rail           0.97%               0.97%
+Power, workload                      100.3 mW            100.3 mW
+Cells after synthesis, placed        39,474, 56,722      39,201, 56,726
+Cell area                            9,638.5 um2         9,638.8 um2
+Router markers, drc markers judged   0, 0                0, 0
+Mutants caught, all and control      30, 19 of 20        30, 19 of 20
+Coverage, lines and branches         99.87%, 99.71%      99.87%, 99.71%
+Cells added, removed, resized        --                  4, 0, 0
+Cells moved, nets routed again       --                  0, 15
+Frozen table, ports to M9            --                  0 changes
+===================================  ==================  ==================
 
 The ``equiv`` check proved the ECO netlist equal to the reference
 (12,125 next states, 647 outputs, 1,503 macro inputs) with scan held off,
