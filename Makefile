@@ -238,15 +238,18 @@ SIGNOFF_DIR := build/signoff/balloch_txas
 .PHONY: signoff
 
 # Release 1.0 from synthesis to GDS with its repair ECO, and release 1.1's
-# reference netlist and ECO on that layout. Each then gets the sign-off command with the release
-# bars and the project's own measurements; 1.0 also its closure reports,
-# 1.1 its bench cases. Any failure fails the target, after all have run.
+# reference netlist and ECO on that layout. Each then gets the sign-off
+# command with the release bars, the project's own measurements and their
+# failing cases; 1.0 also its closure reports, 1.1 its bench cases. Any
+# failure fails the target, after all have run.
 signoff: final eco1-synth eco1-final
 	@status=0; \
 	signoff run signoff/balloch_txas.toml --release --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory checks fourstate closure-reports || status=1; \
+	$(MAKE) --no-print-directory -k checks fourstate closure-reports \
+	  checks-fail-cases closure-reports-fail-cases || status=1; \
 	signoff run signoff/balloch_txas_eco1.toml --release --out $(ECO1_SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k eco1-checks eco1-fourstate eco1-bench-fail-cases || status=1; \
+	$(MAKE) --no-print-directory -k eco1-checks eco1-fourstate eco1-checks-fail-cases \
+	  eco1-bench-fail-cases || status=1; \
 	exit $$status
 
 # ======================================================================

@@ -124,7 +124,7 @@ ECO1_LAYOUT_VARS := CHECK_DB=$(ECO1_PD)/9_final.odb CHECK_NETLIST=$(ECO1_PD)/fin
                     FINAL_GDS=$(ECO1_PD)/final.gds CHECKS_DIR=$(ECO1_DIR)/checks \
                     VIEWS_DIR=$(ECO1_DIR)/views ECO1_LAYOUT=1
 
-.PHONY: eco1-checks eco1-fourstate eco1-views eco1-bench-fail-cases
+.PHONY: eco1-checks eco1-fourstate eco1-views eco1-checks-fail-cases eco1-bench-fail-cases
 
 eco1-checks:
 	@$(MAKE) --no-print-directory checks $(ECO1_LAYOUT_VARS)
@@ -134,6 +134,9 @@ eco1-fourstate: $(ECO1_DESIGN)
 
 eco1-views:
 	@$(MAKE) --no-print-directory views $(ECO1_LAYOUT_VARS)
+
+eco1-checks-fail-cases:
+	@$(MAKE) --no-print-directory checks-fail-cases $(ECO1_LAYOUT_VARS)
 
 # make views builds the ECO's views beside release 1.0's
 ifndef ECO1_LAYOUT
