@@ -20,7 +20,7 @@ The release 1.0 RTL, bench, scripts and targets were not changed.
 ===================
 
 ``make eco1-synth`` ran release 1.0's synthesis target and script on the
-copy. The netlist has 39,222 cells against 39,495 for release 1.0:
+copy, in 5 s. The netlist has 39,222 cells against 39,495 for release 1.0:
 synthesis restructured more than the one term, so the reference serves the
 proof only, and the layout keeps its own cells.
 
@@ -98,7 +98,8 @@ With the bench's group-SA phase added, a whole run with ``--record`` passed
 and wrote the ECO's row of ``runs/signoff.csv``. The check of the stored
 MAC words (section 5) came after it, and ``--only design,bench,gatesim,
 mutants,coverage`` passed with it, the netlist runs of the bench included.
-The figures are given below beside release 1.0's (run 009).
+Each whole run took about 13 minutes (its last check ended at 767 to
+771 s). The figures are given below beside release 1.0's (run 009).
 
 ===================================  ==================  ==================
 Figure                               Release 1.0         ECO 1
@@ -177,5 +178,9 @@ word (case ``eco/cases/bench_group_entry_not_stored.patch``):
 - On release 1.0, only the phase's mixed back-to-back frames and the write
   race fail; the runts and the frames from a group SA against an entry
   that differs in bit 40 behave alike in both releases.
-- The drc window draw, the typical-only SRAM views and mutant 95 stand as
-  in run 009.
+- drc draws 92 of the 456 windows. On the ECO's GDS the default draw and
+  seeds 1 to 6 (``signoff run --only drc --seed N``, 8 to 11 minutes each,
+  two at a time) judged no marker. Whether the draws reached the four new
+  gates was not established, and windows that no draw reached are
+  unchecked, as in run 009.
+- The typical-only SRAM views and mutant 95 stand as in run 009.

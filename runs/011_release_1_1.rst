@@ -8,20 +8,24 @@
 Run 011: release 1.1 build
 =============================
 
-Commit ``96fe261`` was cloned into an empty folder beside the locked files,
+Commit ``e6cdcdc`` was cloned into an empty folder beside the locked files,
 with ``build/`` linked to an empty cache folder, and built by ``make
 signoff`` and then ``make views`` with the machine's tools only. ``make
 signoff`` ran release 1.0's synthesis and flow to GDS with its repair ECO,
 the patched copy and its reference netlist, ECO 1 with fill and GDS, and
 then for each release the whole sign-off command with ``--release``, the
-own checks and the four-state run, followed by release 1.0's closure
-reports and release 1.1's bench cases. Both targets took 32 minutes
-together (1,935 s wall time), with the flow on 8 threads.
+own checks with their failing cases and the four-state run, followed by
+release 1.0's closure reports and release 1.1's bench cases. Both targets
+took 42 minutes together (2,531 s wall time), with the flow on 8
+threads; drc draws of run 010 shared the machine for its first 20 minutes.
 
-A first attempt on commit ``996954f`` reached the ECO's sign-off without
-the patched copy and its netlist, because ``eco1-final`` needs neither,
-and every check of the ECO configuration failed on the missing design.
-``make signoff`` now builds both first.
+Two builds came before it. The first, on commit ``996954f``, reached the
+ECO's sign-off without the patched copy and its netlist, because
+``eco1-final`` needs neither, and every check of the ECO configuration
+failed on the missing design; ``make signoff`` now builds both first. The
+second, on commit ``96fe261``, passed as this one did in 32 minutes, but
+did not yet run the failing cases of the own layout checks, which ``make
+signoff`` then took in for both layouts.
 
 The sign-off's last lines were::
 
@@ -57,7 +61,9 @@ The own checks passed on both layouts: SLVT 0.7% (56,722 and 56,726
 cells), clock wiring above the leaves on M6 and M7, clock slew at every
 tree pin in every corner and mode (37.0 ps worst), the scan shift through
 all 16 chains of each netlist, the abstract check with 1,349 of 1,349 pins
-reachable, and the four-state run on each release's RTL. The three release
+reachable, and the four-state run on each release's RTL. Each failing
+case of these checks failed as it must, 11 on release 1.0's layout (the
+closure reports' three included) and 8 on release 1.1's. The three release
 1.1 bench cases failed as they must: release 1.0's RTL
 (``multicast SA ... with its own entry``), the stored bit-40 compare
 dropped, and bit 40 lost from the stored entry.
@@ -68,9 +74,9 @@ run 009's, and release 1.1's equal those built from run 010's layout.
 Not checked in this run:
 
 - drc ran on the default draw of 92 of the 456 windows for each GDS.
-- The failing cases of the own layout checks (``make checks-fail-cases``,
-  ``closure-reports-fail-cases``) are not part of ``make signoff``, and
-  were not run on the release 1.1 layout.
+  Seeds 1 to 6 were drawn on the same GDS files outside this run (runs
+  009 and 010) and judged no marker; windows that no draw reached are
+  unchecked.
 - Paths through the SRAMs, the SRAM power and the IR drop rest on the
   typical-only SRAM views, and are estimates.
 - Mutant 95 of the control draw survives, as in release 1.0.

@@ -26,5 +26,5 @@ Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area
 008     4dbdbf3     sign-off      +78.5   0        +15.9   0         0      9,638    ``008_closure.rst``
 009     1366c1d     release       +78.5   0        +15.9   0         0      9,638    ``009_release.rst``
 010     99a89e4     ECO 1         +78.5   0        +15.9   0         0      9,639    ``010_eco1.rst``
-011     96fe261     release 1.1   +78.5   0        +15.9   0         0      9,639    ``011_release_1_1.rst``
+011     e6cdcdc     release 1.1   +78.5   0        +15.9   0         0      9,639    ``011_release_1_1.rst``
 ======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
