@@ -15,7 +15,8 @@ set block [ord::get_db_block]
 # repair passes added some 22,000 inverters and buffers, three in ten
 # cells of the layout, that setup did not need. Slew and load are
 # repaired below, and setup after the tree.
-set place_density 0.65
+set place_density [release_setting place_density 0.65]
+release_step before_global_placement
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 
 source flow/scan_stitch.tcl
@@ -24,6 +25,9 @@ save_stage 4_global
 # ======================================================================
 # Repair and legalization
 # ======================================================================
+
+# A release may size or buffer ahead of the repair
+release_step before_repair
 
 # A second round mends the slews that legalization moved past the limit
 foreach round {1 2} {

@@ -9,8 +9,8 @@ set library [ord::get_db]
 set core_chains 15
 set mgmt_chain  15
 set band_height 3.24
-set tree_fanout 24
-set tree_buffer BUFx4_ASAP7_75t_R
+set tree_fanout [release_setting scan_tree_fanout 24]
+set tree_buffer [release_setting scan_tree_buffer BUFx4_ASAP7_75t_R]
 set port_buffer BUFx2_ASAP7_75t_R
 
 # Clock port behind a clock pin, through buffers, inverters and gates
@@ -80,7 +80,7 @@ proc centre {inst} {
 
 set flops {core_clk {} mgmt_clk {}}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
     set clock [clock_source [$inst findITerm CLK]]
     if {![dict exists $flops $clock]} {
       error "[$inst getName] is clocked from $clock"

@@ -38,6 +38,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A release may add cells here, after the swap and before placement
+release_step after_scan_swap
+
 check_supplies
 
 set report [open $build_dir/reports/scan_swap.txt w]

@@ -137,12 +137,75 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* DFFHQx4_ASAP7* DFFLQx4_ASAP7* ICG*}
 # Constraint gaps (unconstrained endpoints, unclocked registers, loops)
 # end the stage, since the timer reports them only as warnings. The
 # resets are bounded by set_max_delay and have no input delay.
+#
+# A release may name clock pins that are tied off on purpose, each
+# pattern with its reason (release setting tied_clocks). Those pins are
+# taken out of the unclocked list and written beside the report, with
+# the reason; any other gap still ends the stage.
 proc check_constraints {report} {
   check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock \
     -loops -generated_clocks > $report
+  set tied [release_setting tied_clocks {}]
+  if {[file size $report] > 0 && [llength $tied]} {
+    filter_tied_clocks $report $tied
+  }
   if {[file size $report] > 0} {
     error "constraint gaps, see $report"
   }
+}
+
+proc filter_tied_clocks {report tied} {
+  set in [open $report]
+  set lines [split [string trimright [read $in] "\n"] "\n"]
+  close $in
+  set kept {}
+  set allowed {}
+  set block {}
+  foreach line [concat $lines [list "Warning: end"]] {
+    if {[string match "Warning:*" $line] || [string match "Error:*" $line]} {
+      if {[llength $block]} {
+        set header [lindex $block 0]
+        set items  [lrange $block 1 end]
+        if {[string match "*unclocked register/latch pins*" $header]} {
+          set left {}
+          foreach item $items {
+            set pin [string trim $item]
+            set match 0
+            foreach {pattern reason} $tied {
+              if {[string match $pattern $pin]} {
+                lappend allowed "$pin\t$reason"
+                set match 1
+                break
+              }
+            }
+            if {!$match} {
+              lappend left $item
+            }
+          }
+          if {[llength $left]} {
+            lappend kept "Warning: There are [llength $left] unclocked register/latch pins."
+            lappend kept {*}$left
+          }
+        } else {
+          lappend kept {*}$block
+        }
+      }
+      set block [list $line]
+    } else {
+      lappend block $line
+    }
+  }
+  set out [open $report w]
+  if {[llength $kept]} {
+    puts $out [join $kept "\n"]
+  }
+  close $out
+  set out [open [file rootname $report]_tied_clocks.txt w]
+  puts $out "Clock pins tied off on purpose, with their reason"
+  foreach line $allowed {
+    puts $out $line
+  }
+  close $out
 }
 
 # Every supply pin on its net, and both nets whole
@@ -223,4 +286,40 @@ proc save_stage {name} {
   global build_dir
   write_db  $build_dir/$name.odb
   write_def $build_dir/$name.def
+}
+
+# ======================================================================
+# Release settings
+# ======================================================================
+
+# A later release keeps its own stage settings and steps in a file that
+# make names; release 1.0 names none, so its stages take the defaults
+# written in the stage scripts and run no step of the file. A setting is
+# an element of release_settings, and a step a procedure
+# release_step_NAME that the stage runs at the point named NAME.
+array set release_settings {}
+
+proc release_setting {name default} {
+  global release_settings
+  if {[info exists release_settings($name)]} {
+    return $release_settings($name)
+  }
+  return $default
+}
+
+proc release_step {name} {
+  if {[info commands ::release_step_$name] ne ""} {
+    uplevel #0 release_step_$name
+  }
+}
+
+# Spare cells carry one name prefix, which the stitch, the checks and
+# the reports keep apart from the function's cells
+proc is_spare {inst} {
+  set prefix [release_setting spare_prefix ""]
+  expr {$prefix ne "" && [string match $prefix* [$inst getName]]}
+}
+
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
 }
