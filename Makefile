@@ -23,7 +23,12 @@ OPENROAD ?= openroad
 # Each stage reruns only when the content of one of its inputs changes:
 # its key file holds their hashes and is rewritten only on a difference.
 CONSTRAINTS := constraints/balloch_txas_func.sdc constraints/grade.tcl
-STAGE_SETUP := flow/setup.tcl $(CONSTRAINTS)
+
+# A later release's stage settings, and the files that they read;
+# release 1.0 names none
+RELEASE_SETTINGS ?=
+RELEASE_INPUTS   ?=
+STAGE_SETUP := flow/setup.tcl $(CONSTRAINTS) $(RELEASE_SETTINGS) $(RELEASE_INPUTS)
 
 INPUTS_1_floorplan := $(SYNTH_NETLIST) $(STAGE_SETUP) \
                       flow/floorplan.tcl flow/pins.tcl flow/macros.tcl
@@ -53,6 +58,7 @@ define run_stage
 	@test -n "$(PNR)" || { echo "tools/tools.mk names no router (PNR)"; exit 1; }
 	@echo "stage $(3)"
 	@PD_DIR=$(PD_DIR) NETLIST=$(SYNTH_NETLIST) PNR_HOOKS=$(PNR_HOOKS) $(if $(2),STAGE_IN=$(2)) $(4) \
+	  $(if $(RELEASE_SETTINGS),RELEASE_SETTINGS=$(RELEASE_SETTINGS)) \
 	  $(PNR) -threads $(THREADS) -exit $(1) > $(PD_DIR)/logs/$(3).log 2>&1 \
 	  || { tail -30 $(PD_DIR)/logs/$(3).log; exit 1; }
 endef
@@ -268,3 +274,10 @@ clean-pd:
 
 # The first ECO, on release 1.0's layout; it needs the stages above
 include scripts/eco1.mk
+
+# ======================================================================
+# Release 2.0
+# ======================================================================
+
+# The new layout of release 1.1, in folders of its own
+include scripts/rev2.mk
