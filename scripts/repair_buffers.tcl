@@ -3,16 +3,81 @@
 # Transition repair buffers grouped by the net they repair
 # ----------------------------------------------------------------------
 
+proc fail {text} {
+  puts "FAIL  repair-buffers $text"
+  error "repair buffer report failed"
+}
+
+# ======================================================================
+# Synthesized netlists
+# ======================================================================
+
+# Buffers that synthesis adds beyond release 1.1's netlist repair the
+# same limit, so they count with the layout's. A cell is an instance
+# line of the Verilog (master, name, open parenthesis) and a buffer one
+# whose master is BUF*.
+proc netlist_cells {path} {
+  if {![file isfile $path]} {
+    fail "synthesized netlist $path does not exist"
+  }
+  set file [open $path r]
+  set cells 0
+  set buffers 0
+  while {[gets $file line] >= 0} {
+    if {![regexp {^\s*([A-Za-z_][A-Za-z0-9_$]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> master]} continue
+    if {$master in {module macromodule primitive}} continue
+    incr cells
+    if {[string match BUF* $master]} {
+      incr buffers
+    }
+  }
+  close $file
+  if {$cells == 0} {
+    fail "no instance line found in $path"
+  }
+  list $cells $buffers
+}
+
+set synth_given {}
+foreach variable {CHECK_SYNTH_NETLIST CHECK_BASE_SYNTH_NETLIST} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend synth_given $variable
+  }
+}
+switch [llength $synth_given] {
+  0 {
+    set synth_compared 0
+  }
+  1 {
+    fail "CHECK_SYNTH_NETLIST and CHECK_BASE_SYNTH_NETLIST must be given together, only $synth_given is set"
+  }
+  2 {
+    set synth_compared 1
+    lassign [netlist_cells $::env(CHECK_SYNTH_NETLIST)] synth_cells synth_buffers
+    lassign [netlist_cells $::env(CHECK_BASE_SYNTH_NETLIST)] base_cells base_buffers
+    set synth_extra [expr {max(0, $synth_buffers - $base_buffers)}]
+  }
+}
+
+# ======================================================================
+# Layout
+# ======================================================================
+
 read_db $::env(CHECK_DB)
 
 set block  [ord::get_db_block]
 set dbu    [$block getDefUnits]
 set report $::env(CHECK_REPORT)
 
-# Design repair names its buffers load_slewN. The other buffers of the
-# layout carry the names of the step that added them, and the netlist's
-# own buffers keep their synthesis names.
-set repair_name  {^load_slew[0-9]+$}
+# Design repair names its buffers load_slewN and the high-fan-out split
+# fanout_treeN. The other buffers of the layout carry the names of the
+# step that added them, and the netlist's own buffers keep their
+# synthesis names. Spare cells serve neither function nor repair.
+set repair_kinds {
+  load_slew   {^load_slew[0-9]+$}
+  fanout_tree {^fanout_tree_?[0-9]*$}
+}
+set spare_name {^spare_}
 set buffer_kinds {
   "hold repair"      {^hold[0-9]+$}
   "port"             {^(input|output)[0-9]+$}
@@ -58,11 +123,6 @@ if {[info exists ::env(CHECK_CASE)] && $::env(CHECK_CASE) ne ""} {
   source $::env(CHECK_CASE)
 }
 
-proc fail {text} {
-  puts "FAIL  repair-buffers $text"
-  error "repair buffer report failed"
-}
-
 set bit 1
 foreach name $unit_names {
   set unit_bit($name) $bit
@@ -95,10 +155,21 @@ proc mask_of {units} {
 
 # Registers, latches, clock gates and macros end the logic cones
 set other_buffers {}
+set repair_counts [dict create]
+set spare_cells   0
+set spare_buffers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   set name [$inst getName]
+  if {[regexp $spare_name $name]} {
+    set spare($inst) 1
+    incr spare_cells
+    if {[string match BUF* $master_name]} {
+      incr spare_buffers
+    }
+    continue
+  }
   if {[$master isBlock]} {
     set kind($inst) macro
     set cell_unit($inst) [unit_mask $name]
@@ -116,11 +187,19 @@ foreach inst [$block getInsts] {
   set kind($inst) logic
   set from($inst) 0
   set to($inst)   0
-  if {[regexp $repair_name $name]} {
+  set repair_kind ""
+  foreach {label pattern} $repair_kinds {
+    if {[regexp $pattern $name]} {
+      set repair_kind $label
+      break
+    }
+  }
+  if {$repair_kind ne ""} {
     if {![string match BUF* $master_name]} {
       fail "$name is a $master_name, not a buffer"
     }
     set repair($inst) 1
+    dict incr repair_counts $repair_kind
     continue
   }
   if {[string match BUF* $master_name]} {
@@ -137,7 +216,22 @@ foreach inst [$block getInsts] {
 
 set repair_count [array size repair]
 if {$repair_count == 0} {
-  fail "no buffer matches $repair_name in $::env(CHECK_DB)"
+  fail "no buffer matches [dict values $repair_kinds] in $::env(CHECK_DB)"
+}
+foreach label [dict keys $repair_kinds] {
+  if {![dict exists $repair_counts $label]} {
+    dict set repair_counts $label 0
+  }
+}
+
+# A unit whose cells were renamed would fall silently into other, so
+# every pattern must name at least one cell or port.
+set names [lmap inst [$block getInsts] {string map {\\ {}} [$inst getName]}]
+lappend names {*}[lmap bterm [$block getBTerms] {$bterm getName}]
+foreach {pattern unit} $unit_patterns {
+  if {[lsearch -regexp $names $pattern] < 0} {
+    fail "unit $unit: pattern $pattern matches no instance or port"
+  }
 }
 if {![array exists sram]} {
   fail "no macro of $sram_masters in $::env(CHECK_DB)"
@@ -345,6 +439,9 @@ foreach root [array names roots] {
     set from_sram 0
   } else {
     set inst [$driver getInst]
+    if {[info exists spare($inst)]} {
+      fail "[$root getName] is driven by the spare cell [$inst getName]"
+    }
     set source_mask [expr {$kind($inst) eq "logic" ? $from($inst) : $cell_unit($inst)}]
     set from_sram [reaches_sram $driver back 3]
   }
@@ -372,7 +469,7 @@ foreach root [array names roots] {
           fail "[$inst getName] drives no net"
         }
         lappend pending $output
-      } else {
+      } elseif {![info exists spare($inst)]} {
         lappend sinks $iterm
       }
     }
@@ -454,11 +551,9 @@ if {$traced != $repair_count} {
 if {$routed && [llength $unwired]} {
   fail "[llength $unwired] nets of the buffer trees have no routed wire, first [lindex $unwired 0]"
 }
+# Sizing can empty a class, which then reads 0
 foreach class $classes {
-  if {$class_nets($class) == 0} {
-    fail "class \"$class\" matches no net"
-  }
-  if {$class_sinks($class) == 0} {
+  if {$class_nets($class) > 0 && $class_sinks($class) == 0} {
     fail "the nets of class \"$class\" serve no pin"
   }
 }
@@ -471,17 +566,35 @@ proc share {part whole} {
   format %.0f [expr {100.0 * $part / $whole}]
 }
 
+proc mean {sum count} {
+  expr {$count ? [format %.1f [expr {$sum / $count}]] : "-"}
+}
+
+set all_count $repair_count
+if {$synth_compared} {
+  incr all_count $synth_extra
+}
+
 set out [open $report w]
 puts $out "Transition repair buffers by the net they repair"
 puts $out "Layout     $::env(CHECK_DB)"
-puts $out "Counted    $repair_count buffers named load_slewN, added by design repair"
+puts $out [format "Counted    %d buffers, %d named load_slewN by design repair and %d named fanout_treeN by\
+  the high-fan-out split" $repair_count [dict get $repair_counts load_slew] [dict get $repair_counts fanout_tree]]
 set others {}
 foreach label [concat [dict keys $buffer_kinds] netlist] {
   if {[dict exists $other_buffers $label]} {
     lappend others "$label [dict get $other_buffers $label]"
   }
 }
-puts $out "Left out   [join $others {, }] (told apart by name)"
+puts $out "Left out   [join $others {, }] (told apart by name), spare cells $spare_cells\
+  ($spare_buffers of them buffers, named spare_*)"
+if {$synth_compared} {
+  puts $out "Synthesis  $synth_buffers buffers of $synth_cells cells in $::env(CHECK_SYNTH_NETLIST),\
+    $base_buffers of $base_cells in release 1.1's $::env(CHECK_BASE_SYNTH_NETLIST)\
+    (instance lines of the Verilog, buffers by master BUF*)"
+} else {
+  puts $out "Synthesis  not compared, since no synthesized netlist was given"
+}
 puts $out ""
 puts $out "Each buffer is traced back through repair buffers to a driver that repair did not add,"
 puts $out "and forward to the pins that its tree serves. The wire is the routed length of every"
@@ -499,8 +612,14 @@ puts $out "  lane buses toward the notch   to a mac0_* or mac1_* port, or inside
 puts $out "                                rewrite and output slice"
 puts $out "  other                         the rest"
 puts $out ""
+if {$synth_compared} {
+  puts $out "The synthesis row holds the buffers of the release's synthesized netlist beyond release"
+  puts $out "1.1's. They are not traced, so the row has no nets, wire or distance."
+  puts $out ""
+}
 
 set rule [string repeat - 86]
+set row  "%-30s %7s %8d %5s%% %11s %20s"
 puts $out [format "%-30s %7s %8s %6s %11s %20s" Class Nets Buffers Share "Wire (um)" "Mean distance (um)"]
 puts $out $rule
 set total_nets 0
@@ -508,19 +627,27 @@ set total_wire 0.0
 set total_sinks 0
 set total_distance 0.0
 foreach class $classes {
-  puts $out [format "%-30s %7d %8d %5s%% %11s %20.1f" $class $class_nets($class) $class_buffers($class) \
-    [share $class_buffers($class) $repair_count] \
+  puts $out [format $row $class $class_nets($class) $class_buffers($class) \
+    [share $class_buffers($class) $all_count] \
     [expr {$routed ? [format %.0f $class_wire($class)] : "not routed"}] \
-    [expr {$class_distance($class) / $class_sinks($class)}]]
+    [mean $class_distance($class) $class_sinks($class)]]
   incr total_nets $class_nets($class)
   set total_wire [expr {$total_wire + $class_wire($class)}]
   incr total_sinks $class_sinks($class)
   set total_distance [expr {$total_distance + $class_distance($class)}]
 }
+if {$synth_compared} {
+  puts $out [format $row "synthesis, beyond release 1.1" - $synth_extra [share $synth_extra $all_count] - -]
+}
 puts $out $rule
-puts $out [format "%-30s %7d %8d %5s%% %11s %20.1f" Total $total_nets $repair_count 100 \
-  [expr {$routed ? [format %.0f $total_wire] : "not routed"}] [expr {$total_distance / $total_sinks}]]
+puts $out [format $row Total $total_nets $all_count 100 \
+  [expr {$routed ? [format %.0f $total_wire] : "not routed"}] [mean $total_distance $total_sinks]]
 puts $out ""
+if {$synth_compared && $synth_buffers < $base_buffers} {
+  puts $out "The release's synthesized netlist holds [expr {$base_buffers - $synth_buffers}] buffers fewer than\
+    release 1.1's, and the synthesis row shows 0."
+  puts $out ""
+}
 
 puts $out "The buffers of each class by the distance from the driver to the farthest served pin."
 puts $out ""
@@ -551,16 +678,26 @@ puts $out ""
 
 # Findings from the figures above
 set lane_buffers [expr {$class_buffers(lane crossover) + $class_buffers(lane buses toward the notch)}]
+set lane_nets    [expr {$class_nets(lane crossover) + $class_nets(lane buses toward the notch)}]
 set lane_sinks   [expr {$class_sinks(lane crossover) + $class_sinks(lane buses toward the notch)}]
-set lane_distance [expr {($class_distance(lane crossover) + $class_distance(lane buses toward the notch)) / $lane_sinks}]
-set lane_per_net [expr {double($lane_buffers) / ($class_nets(lane crossover) + $class_nets(lane buses toward the notch))}]
 set near [expr {$bin_total([lindex $reach_bins 0]) + $bin_total([lindex $reach_bins 1])}]
 set far  $bin_total(over)
-set sram_distance [expr {$class_distance(SRAM data) / $class_sinks(SRAM data)}]
 
-set text [format "The lane crossover and the lane buses toward the notch hold %d of the %d buffers (%s%%),\
-  with %.1f buffers a net and a mean distance of %.0f um from driver to pin, against %.0f um for SRAM data." \
-  $lane_buffers $repair_count [share $lane_buffers $repair_count] $lane_per_net $lane_distance $sram_distance]
+if {$lane_nets == 0} {
+  set text "The lane crossover and the lane buses toward the notch hold none of the $repair_count buffers."
+} else {
+  set lane_distance [expr {($class_distance(lane crossover) + $class_distance(lane buses toward the notch)) / $lane_sinks}]
+  set text [format "The lane crossover and the lane buses toward the notch hold %d of the %d buffers (%s%%),\
+    with %.1f buffers a net and a mean distance of %.0f um from driver to pin" \
+    $lane_buffers $repair_count [share $lane_buffers $repair_count] [expr {double($lane_buffers) / $lane_nets}] \
+    $lane_distance]
+  if {$class_sinks(SRAM data) > 0} {
+    append text [format ", against %.0f um for SRAM data." \
+      [expr {$class_distance(SRAM data) / $class_sinks(SRAM data)}]]
+  } else {
+    append text ", and SRAM data holds none."
+  }
+}
 append text [format " %d buffers (%s%%) serve nets that end within %d um of their driver, %d (%s%%) stand behind\
   a flip-flop or a gate of drive 1 or 2, and only %d (%s%%) serve nets that reach beyond %d um." \
   $near [share $near $repair_count] [lindex $reach_bins 1] $weak [share $weak $repair_count] \
@@ -574,6 +711,14 @@ if {2 * $far < $repair_count && 2 * $weak > $repair_count} {
     the SRAMs toward their pins would change the count most."
 }
 puts $out [join [regexp -all -inline {\S.{0,88}(?=\s|$)} [regsub -all {\s+} $text " "]] \n]
+puts $out ""
+
+if {$synth_compared} {
+  puts $out "Transition-repair buffers in all: $all_count (layout $repair_count,\
+    synthesis beyond release 1.1 $synth_extra)"
+} else {
+  puts $out "Transition-repair buffers in all: $all_count (layout $repair_count, synthesis not compared)"
+}
 close $out
 
-puts "repair buffers: $repair_count on $total_nets nets, written to $report"
+puts "repair buffers: $all_count in all, $repair_count on $total_nets nets of the layout, written to $report"
