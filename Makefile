@@ -6,6 +6,8 @@
 include tools/tools.mk
 include scripts/checks.mk
 include scripts/reports.mk
+include scripts/spares.mk
+include scripts/rev2_reports.mk
 
 .DEFAULT_GOAL := place
 SHELL := /bin/bash

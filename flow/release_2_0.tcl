@@ -80,7 +80,21 @@ set release_settings(scan_tree_buffer) BUFx8_ASAP7_75t_R
 # still miss get one strong buffer per 30 fF of load. The sized drivers
 # are held during the first repair so that it buffers behind them rather
 # than size them down again; the flow's own rounds follow.
-set release_settings(size_target) 56.0
+set release_settings(size_target)    64.0
+set release_settings(size_keep_best) 1
+
+# Flip-flops of drive 4 load the clock a third more than those of drives
+# 2 and 3, which cost the same. Only the sizing at placement may choose
+# them; the repairs of the later stages keep to drives 1 to 3.
+if {[info exists ::env(STAGE_IN)]
+    && [file tail $::env(STAGE_IN)] in {5_place.odb 6_cts.odb 7_grt.odb 8_route.odb 9_eco.odb}} {
+  set_dont_use {SDFHx4_ASAP7_75t_*}
+}
+
+# Hold repair aims 10 ps past the checks rather than release 1.0's 20.
+# The ECO stage repairs at zero margin on the extracted layout what the
+# step from estimated to extracted wires takes.
+set hold_margin 10
 
 proc release_step_before_repair {} {
   global build_dir
@@ -89,11 +103,12 @@ proc release_step_before_repair {} {
   file delete $report
   set_opt_config -disable_buffer_pruning 1
   estimate_parasitics -placement
-  size_drivers -target $target -rounds 3 -keep_best 1 -report $report
+  set keep_best [release_setting size_keep_best 0]
+  size_drivers -target $target -rounds 3 -keep_best $keep_best -report $report
   estimate_parasitics -placement
   split_high_fanout -target $target -cluster_load 30.0 -report $report
   estimate_parasitics -placement
-  size_drivers -target $target -rounds 2 -keep_best 1
+  size_drivers -target $target -rounds 2 -keep_best $keep_best
 
   global sized_drivers
   set block [ord::get_db_block]

@@ -13,7 +13,7 @@
 # cells marked dont_touch are left alone. The rounds repeat because a
 # larger cell loads its own driver more.
 
-proc drive_families {} {
+proc drive_families {exclude} {
   set families [dict create]
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -21,6 +21,13 @@ proc drive_families {} {
       if {![regexp {^(.+)x([0-9]+)_ASAP7_75t_(L|R|SL)$} $name -> base drive flavour]} {
         continue
       }
+      set skip 0
+      foreach pattern $exclude {
+        if {[string match $pattern $name]} {
+          set skip 1
+        }
+      }
+      if {$skip} continue
       set lib_cell [get_lib_cells -quiet */$name]
       if {$lib_cell eq "" || [get_property $lib_cell dont_use]} {
         continue
@@ -43,11 +50,11 @@ proc net_worst_slew {pins} {
 }
 
 proc size_drivers {args} {
-  array set option {-target 72.0 -rounds 3 -report "" -keep_best 0}
+  array set option {-target 72.0 -rounds 3 -report "" -keep_best 0 -exclude {}}
   array set option $args
   set target $option(-target)
 
-  set families [drive_families]
+  set families [drive_families $option(-exclude)]
   set family_of [dict create]
   dict for {key members} $families {
     foreach master $members {

@@ -341,61 +341,77 @@ proc place_spare_groups {} {
   puts "place_spare_groups: $grid_groups groups on the grid, [expr {$index - $grid_groups}] added for reach"
 
   # The channels hold no group, so the parts of them out of a group's
-  # reach are closed to global placement: a flip-flop there could not
-  # be joined by a metal ECO. The blockages are soft, so that the SRAM
-  # clock gates, which stand beside the clock pins, and repair buffers
-  # can still be legalized there. Row pieces are merged into boxes over
-  # the rows that share the same span.
+  # reach are closed to placement: a flip-flop there could not be joined
+  # by a metal ECO. The spots beside the SRAM clock pins are closed only
+  # to global placement, since the clock tree stage puts the SRAM clock
+  # gates there. Row pieces are merged into boxes over the rows that
+  # share the same span.
   set keep [expr {round([release_setting spare_channel_reach 23.0] * $dbu)}]
+  set spot_x [expr {round(6.0 * $dbu)}]
+  set spot_y [expr {round(1.5 * $dbu)}]
+  set clock_spots {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [[$inst findITerm clk] getBBox]
+    lappend clock_spots [list [expr {[$pin xMin] - $spot_x}] [expr {[$pin yMin] - $spot_y}] \
+                              [expr {[$pin xMax] + $spot_x}] [expr {[$pin yMax] + $spot_y}]]
+  }
+
+  # Each row point is open (0), or blocked hard (1) or, at a clock
+  # spot, soft (2), which global placement keeps clear and legalization
+  # may still use
   set spans [dict create]
   foreach row $rows {
     lassign $row rx0 ry0 rx1 ry1
     set start {}
-    for {set x $rx0} {$x <= $rx1} {incr x $dbu} {
-      set far 0
-      if {[spare_in_channel [dict get $ctx macros] $x $ry0 $channel]} {
-        set far 1
+    set kind 0
+    for {set x $rx0} {$x <= $rx1 + $dbu} {incr x $dbu} {
+      set here 0
+      if {$x <= $rx1 && [spare_in_channel [dict get $ctx macros] $x $ry0 $channel]} {
+        set here 1
         foreach group $groups {
           lassign $group gx gy
           if {hypot($x - $gx, $ry0 - $gy) <= $keep} {
-            set far 0
+            set here 0
             break
           }
         }
-      }
-      if {$far && $start eq {}} {
-        set start $x
-      } elseif {!$far && $start ne {}} {
-        foreach piece [spare_free_pieces $taken $ry0 $start $x] {
-          dict lappend spans $piece [list $ry0 $ry1]
+        if {$here && [spare_box_hits $clock_spots $x $ry0 [expr {$x + 1}] $ry1]} {
+          set here 2
         }
-        set start {}
       }
-    }
-    if {$start ne {}} {
-      foreach piece [spare_free_pieces $taken $ry0 $start $rx1] {
-        dict lappend spans $piece [list $ry0 $ry1]
+      if {$here != $kind} {
+        if {$kind != 0} {
+          foreach piece [spare_free_pieces $taken $ry0 $start [expr {min($x, $rx1)}]] {
+            dict lappend spans [concat $piece $kind] [list $ry0 $ry1]
+          }
+        }
+        set start $x
+        set kind $here
       }
     }
   }
   set blocked 0
+  set soft 0
   dict for {span bands} $spans {
-    lassign $span x0 x1
+    lassign $span x0 x1 kind
     set bands [lsort -integer -index 0 $bands]
     lassign [lindex $bands 0] y0 y1
-    foreach band [lrange $bands 1 end] {
+    foreach band [concat [lrange $bands 1 end] [list {{} {}}]] {
       lassign $band b0 b1
-      if {$b0 == $y1} {
+      if {$b0 ne {} && $b0 == $y1} {
         set y1 $b1
         continue
       }
-      [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+      set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+      if {$kind == 2} {
+        $blockage setSoft
+        incr soft
+      }
       incr blocked
       lassign $band y0 y1
     }
-    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
-    incr blocked
   }
-  puts "place_spare_groups: $blocked placement blockages in macro channels out of reach"
+  puts "place_spare_groups: $blocked placement blockages in macro channels out of reach, $soft of them soft"
   return $index
 }

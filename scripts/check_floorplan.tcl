@@ -41,6 +41,8 @@ set top_signal_layer   7
 set core_chains        15
 set mgmt_chains        1
 set unscanned_flops    5
+set spare_prefix       spare_
+set spare_flops_expected [expr {[info exists ::env(CHECK_SPARE_FLOPS)] ? $::env(CHECK_SPARE_FLOPS) : 0}]
 
 # ======================================================================
 # Findings
@@ -440,11 +442,16 @@ proc reaches_port {net port} {
   return 0
 }
 
+# Spare scan flip-flops are counted apart: they stand on no chain, with
+# SE tied low, and their number is the release's (CHECK_SPARE_FLOPS)
+set spare_flops {}
 set scan_flops {}
 set plain_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && [string match $spare_prefix* [$inst getName]]} {
+    lappend spare_flops $inst
+  } elseif {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0
   } elseif {[regexp {^(DFF|SDF|DHL|DLL)} $master]} {
     lappend plain_flops $inst
@@ -520,6 +527,24 @@ set async [lmap inst $plain_flops {
 }]
 finding chains [expr {[llength $plain_flops] == $unscanned_flops && [llength $async] == [llength $plain_flops]}] \
   "[llength $plain_flops] flip-flops without scan, [llength $async] of them with asynchronous clear (expected $unscanned_flops)"
+
+set tied_spares 0
+foreach inst $spare_flops {
+  set net [[$inst findITerm SE] getNet]
+  set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+  set joined [expr {$net ne "NULL" && [llength [$net getBTerms]] > 0}]
+  foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+    if {[[$iterm getMTerm] getName] eq "QN"} {
+      set joined 1
+    }
+  }
+  if {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]] && !$joined
+      && ![dict exists $scan_flops [$inst getName]]} {
+    incr tied_spares
+  }
+}
+finding chains [expr {[llength $spare_flops] == $spare_flops_expected && $tied_spares == [llength $spare_flops]}] \
+  "[llength $spare_flops] spare flip-flops apart from the chains, $tied_spares of them with SE tied low (expected $spare_flops_expected)"
 
 # Every scan enable pin hangs on the scan_en tree
 set enable_pins 0

@@ -229,9 +229,10 @@ EARLY_LIBS := $(CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%_early.lib)
 VIEW_SPEF := $(CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.spef)
 VIEW_SDC  := $(MODES:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.sdc)
 
+# A release may add views of its own (EXTRA_VIEW_FILES), with their rules
 VIEW_FILES := $(VIEWS_DIR)/$(VIEW_NAME).gds $(VIEWS_DIR)/$(VIEW_NAME).lef $(VIEWS_DIR)/$(VIEW_NAME).v \
               $(VIEW_LIBS) $(EARLY_LIBS) $(VIEW_SPEF) $(VIEW_SDC) $(VIEWS_DIR)/grade.tcl \
-              $(VIEWS_DIR)/clock_wiring.txt
+              $(VIEWS_DIR)/clock_wiring.txt $(EXTRA_VIEW_FILES)
 
 views: $(VIEWS_DIR)/MANIFEST.txt
 	@cat $<

@@ -7,12 +7,17 @@ include = ["signoff/balloch_txas_rev2.limits.toml", "signoff/power_sources.toml"
 design  = "build/eco1/src/design.json"
 patience = 3
 
+# The layout's folder; a trial in another folder is judged with
+# -D layout=FOLDER
+[vars]
+layout = "build/rev2/pd"
+
 # Release 2.0 implements release 1.1's patched sources, synthesized by
 # release 1.1's own target
 [files]
 synth = "build/eco1/syn/balloch_txas.v"
-def   = "build/rev2/pd/final.def"
-gds   = "build/rev2/pd/final.gds"
+def   = "$layout/final.def"
+gds   = "$layout/final.gds"
 
 # ----------------------------------------------------------------------
 [[mode]]
