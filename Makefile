@@ -210,15 +210,17 @@ check-floorplan-cases: $(PD_DIR)/5_place.odb
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-signoff ci-equivalence ci-early ci-eco1
+.PHONY: ci ci-signoff ci-equivalence ci-early ci-eco1 ci-rev2
 
 # The README's test command: function checks, the flow through placement,
 # the placed netlist against the RTL, the early sign-off on the placed
 # layout, the floorplan and scan check, the four-state run and the bench's
 # seeded faults, then the function checks of release 1.1's patched copy
-# and its bench cases
+# and its bench cases, and release 2.0's function checks, its flow through
+# placement with the early sign-off, the floorplan and scan check and the
+# proof of its placed netlist
 ci: ci-signoff place ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate bench-fail-cases \
-    ci-eco1 eco1-bench-fail-cases
+    ci-eco1 eco1-bench-fail-cases ci-rev2 rev2-early rev2-floorplan rev2-equivalence
 
 ci-signoff:
 	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
@@ -237,6 +239,9 @@ ci-eco1: eco1-src
 
 CI_ECO1_CHECKS ?= lock,design,bench
 
+ci-rev2: eco1-src
+	signoff run signoff/balloch_txas_rev2.toml --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/rev2
+
 # ======================================================================
 # Sign-off
 # ======================================================================
@@ -245,12 +250,14 @@ SIGNOFF_DIR := build/signoff/balloch_txas
 
 .PHONY: signoff
 
-# Release 1.0 from synthesis to GDS with its repair ECO, and release 1.1's
-# reference netlist and ECO on that layout. Each then gets the sign-off
-# command with the release bars, the project's own measurements and their
-# failing cases; 1.0 also its closure reports, 1.1 its bench cases. Any
-# failure fails the target, after all have run.
-signoff: final eco1-synth eco1-final
+# Release 1.0 from synthesis to GDS with its repair ECO, release 1.1's
+# reference netlist and ECO on that layout, and release 2.0's new layout
+# of release 1.1. Each then gets the sign-off command with the release
+# bars, the project's own measurements and their failing cases; 1.0 and
+# 2.0 also their closure reports, 1.1 its bench cases, 2.0 its spare-cell
+# check and its floorplan and scan check. Any failure fails the target,
+# after all have run.
+signoff: final eco1-synth eco1-final rev2-final
 	@status=0; \
 	signoff run signoff/balloch_txas.toml --release --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k checks fourstate closure-reports \
@@ -258,6 +265,9 @@ signoff: final eco1-synth eco1-final
 	signoff run signoff/balloch_txas_eco1.toml --release --out $(ECO1_SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks eco1-fourstate eco1-checks-fail-cases \
 	  eco1-bench-fail-cases || status=1; \
+	signoff run $(REV2_CONFIG) --release --out $(REV2_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k rev2-checks rev2-fourstate rev2-floorplan rev2-floorplan-cases \
+	  rev2-closure-reports rev2-checks-fail-cases rev2-repair-buffers-cases || status=1; \
 	exit $$status
 
 # ======================================================================

@@ -1,7 +1,6 @@
 # ----------------------------------------------------------------------
 # release_2_0.tcl
-# Stage settings and steps of release 2.0, read by flow/setup.tcl when
-# make names this file; release 1.0's stages never read it
+# Stage settings and steps of release 2.0
 # ----------------------------------------------------------------------
 
 source flow/spares.tcl
@@ -74,12 +73,13 @@ set release_settings(scan_tree_buffer) BUFx8_ASAP7_75t_R
 # Transition repair by sizing
 # ======================================================================
 
-# Drivers are sized to meet 56 ps on the placement's estimates, 30% under
+# Drivers are sized to meet 64 ps on the placement's estimates, 20% under
 # the 80 ps limit, because design repair keeps a margin for what routing
-# adds and buffers any net inside it. Nets of more than 32 loads that
-# still miss get one strong buffer per 30 fF of load. The sized drivers
-# are held during the first repair so that it buffers behind them rather
-# than size them down again; the flow's own rounds follow.
+# adds and buffers any net inside it. Where no drive meets it, the
+# driver keeps the drive that comes nearest. Nets of more than 32 loads
+# that still miss get one strong buffer per 30 fF of load. The sized
+# drivers are held during the first repair so that it buffers behind
+# them rather than size them down again; the flow's own rounds follow.
 set release_settings(size_target)    64.0
 set release_settings(size_keep_best) 1
 
@@ -98,12 +98,12 @@ set hold_margin 10
 
 proc release_step_before_repair {} {
   global build_dir
-  set target [release_setting size_target 56.0]
+  set target [release_setting size_target 64.0]
   set report $build_dir/reports/place_sizing.txt
   file delete $report
   set_opt_config -disable_buffer_pruning 1
   estimate_parasitics -placement
-  set keep_best [release_setting size_keep_best 0]
+  set keep_best [release_setting size_keep_best 1]
   size_drivers -target $target -rounds 3 -keep_best $keep_best -report $report
   estimate_parasitics -placement
   split_high_fanout -target $target -cluster_load 30.0 -report $report
@@ -120,20 +120,11 @@ proc release_step_before_repair {} {
       lappend held $inst
     }
   }
-  # The limit that this first repair works to (release setting
-  # place_transition, in ps; none keeps the constraints' limit)
-  set limit [release_setting place_transition {}]
-  if {$limit ne {}} {
-    set_max_transition $limit [current_design]
-  }
   estimate_parasitics -placement
   repair_design
   detailed_placement
   foreach inst $held {
     $inst setDoNotTouch 0
-  }
-  if {$limit ne {}} {
-    source constraints/grade.tcl
   }
 }
 

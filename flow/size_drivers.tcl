@@ -1,19 +1,19 @@
 # ----------------------------------------------------------------------
 # size_drivers.tcl
-# Transition repair by sizing: drivers get the drive that their loads
-# need before any buffer is added
+# Transition repair by sizing ahead of buffering
 # ----------------------------------------------------------------------
 
 # Each cell of the kit comes in drives of one function, footprint height
 # and threshold flavour, named BASExN_ASAP7_75t_FLAVOUR. A driver whose
 # worst pin on the net misses the target is moved up that list to the
 # smallest drive that meets it. Where no drive of the list meets it, the
-# cell is put back as it was, and the net is left to buffering, since
-# only a buffer helps a long wire. Clock nets, tie cells, macros and
-# cells marked dont_touch are left alone. The rounds repeat because a
-# larger cell loads its own driver more.
+# cell is put back as it was (or, with -keep_best, given the drive that
+# came nearest), and the net is left to buffering, since only a buffer
+# helps a long wire. Clock nets, tie cells, macros and cells marked
+# dont_touch are left alone. The rounds repeat because a larger cell
+# loads its own driver more.
 
-proc drive_families {exclude} {
+proc drive_families {} {
   set families [dict create]
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -21,13 +21,6 @@ proc drive_families {exclude} {
       if {![regexp {^(.+)x([0-9]+)_ASAP7_75t_(L|R|SL)$} $name -> base drive flavour]} {
         continue
       }
-      set skip 0
-      foreach pattern $exclude {
-        if {[string match $pattern $name]} {
-          set skip 1
-        }
-      }
-      if {$skip} continue
       set lib_cell [get_lib_cells -quiet */$name]
       if {$lib_cell eq "" || [get_property $lib_cell dont_use]} {
         continue
@@ -50,11 +43,11 @@ proc net_worst_slew {pins} {
 }
 
 proc size_drivers {args} {
-  array set option {-target 72.0 -rounds 3 -report "" -keep_best 0 -exclude {}}
+  array set option {-target 72.0 -rounds 3 -report "" -keep_best 0}
   array set option $args
   set target $option(-target)
 
-  set families [drive_families $option(-exclude)]
+  set families [drive_families]
   set family_of [dict create]
   dict for {key members} $families {
     foreach master $members {

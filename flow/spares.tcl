@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # spares.tcl
-# Spare-cell groups for metal-only ECOs, on a grid over the rows
+# Spare-cell groups on a grid over the rows
 # ----------------------------------------------------------------------
 
 # Each group is one row of cells side by side, and a second row above

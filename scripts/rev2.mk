@@ -1,7 +1,6 @@
 # ----------------------------------------------------------------------
 # rev2.mk
-# Release 2.0: a new layout of release 1.1's function in release 1.0's
-# outline and pins
+# Release 2.0, the new layout of release 1.1
 # ----------------------------------------------------------------------
 
 rev2_default_goal := $(.DEFAULT_GOAL)
@@ -72,9 +71,10 @@ ifeq ($(ECO1_LAYOUT)$(REV2_LAYOUT),)
 views: rev2-views
 endif
 
+# The four-state case patches release 1.0's RTL, as for release 1.1
 rev2-checks-fail-cases:
 	@status=0; \
-	$(REV2_MAKE) checks-fail-cases $(REV2_LAYOUT_VARS) || status=1; \
+	$(MAKE) --no-print-directory checks-fail-cases PD_DIR=$(REV2_PD) $(REV2_LAYOUT_VARS) || status=1; \
 	$(MAKE) --no-print-directory check-spares-cases $(REV2_SPARE_VARS) || status=1; \
 	exit $$status
 
@@ -107,6 +107,7 @@ rev2-early: eco1-synth
 rev2-equivalence: eco1-synth
 	@$(REV2_MAKE) place
 	@$(REV2_MAKE) check-netlist CHECK_DB=$(REV2_PD)/5_place.odb CHECKS_DIR=$(REV2_DIR)/checks
-	@$(REV2_MAKE) equivalence EQ_NETLIST=$(REV2_DIR)/checks/netlist/5_place.v
+	@$(REV2_MAKE) equivalence EQ_NETLIST=$(REV2_DIR)/checks/netlist/5_place.v \
+	  EQ_DIR=$(realpath build)/rev2/eqcheck
 
 .DEFAULT_GOAL := $(rev2_default_goal)

@@ -122,6 +122,19 @@ text   = ["default: count_bank = BANK_TAG;"]
 reason = "the lookup gives only the pass, spoof and tag kinds, so no counter update carries kind 3"
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# The 49 spare groups (539 cells, named spare_*) hold every input low
+# through a tie cell and leave every output open. The clock pins of the
+# 49 spare flip-flops are tied low off the clock trees, to be joined to
+# the nearest leaf net by the metal ECO that takes one into use; until
+# then they are registers that the synthesized netlist lacks, with a
+# constant clock. structure, equiv, rtl, gatesim, clocks, constrained,
+# lvs and frozen judged them on the first trials with no entry here
+# (runs/012).
+
+# ----------------------------------------------------------------------
 # Frozen footprint
 # ----------------------------------------------------------------------
 

@@ -11,7 +11,7 @@ set library [ord::get_db]
 set index 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_R$} $name -> base]} continue
+  if {![regexp {^(.*)_ASAP7_75t_R$} $name -> base] || [$inst isDoNotTouch]} continue
   if {[incr index] % 3} continue
   set twin [$library findMaster ${base}_ASAP7_75t_SL]
   if {$twin ne "NULL"} {
