@@ -20,7 +20,9 @@ C1 to C4 were found by a second reading of the plan, and rows L1 to L8 by
 later tests and runs, each of which changed the design or the
 specification. Rows E1 to E10 are the hazards that release 1.1's change
 meets (specification, section 12): E1 to E4 were found by a review of the
-change before it was made, and E5 to E10 while it was made.
+change before it was made, and E5 to E10 while it was made. Rows N1 to
+N13 are those of release 2.0's new layout: N1 to N7 were found by a review
+of the change before it was made, and N8 to N13 by its trials.
 
 ====  ======================================  ========  ======================================  ==========================
 #     Failing case                            Severity  Fix                                     Test or run
@@ -199,6 +201,62 @@ E9    The ECO stage's first timing            minor     The stage extracts for t
 E10   A group-bit phase that also passes on   serious   The patched bench and model run         case ``release_1_0``
       release 1.0's RTL shows nothing about             against release 1.0's RTL, and the      (``make eco1-bench-fail-
       the change.                                       group-bit phase must fail there.        cases``, in CI)
+N1    Spare groups kept out of the pin        serious   Inside a strip in front of a pin        spare-cell check, flip-
+      strips leave flip-flops of lane 0                 segment the groups stand behind the     flop reach (worst
+      more than 25 um from a group, since               port buffers: only the first 4.5 um     23.3 um), run 013
+      the west strip backs onto the policy              from the pin edge is kept free of
+      SRAM and the notch strip onto the                 them.
+      lane 0 counter banks.
+N2    A spare flip-flop breaks the scan       serious   Spare flip-flops are scan flip-flops    floorplan and scan check
+      swap, the stitch, the constraint                  made after the swap, with D, SI, SE     (49 apart, SE tied), scan
+      check or the scan count: the swap                 and CLK tied low. The stitch leaves     shift through 16 chains,
+      remakes every DFFHQN unplaced, the                spare cells out by name, the            constraint check's list of
+      stitch stops on a clock driven by a               constraint check lists their tied       tied clocks, case
+      tie cell, the check reports it                    clocks apart with the reason, and the   ``spares_flop_on_chain``
+      unclocked, and the scan count finds               floorplan and scan check counts them
+      it on no chain.                                   apart.
+N3    A goal listed as open cannot give       serious   Every goal of the release is met, and   sign-off with
+      SIGNOFF PASS with ``--release``.                  the pending list holds no row for the   ``--release``, run 013
+                                                        release.
+N4    The buffer classes that must stay       serious   The high-fan-out nets that miss after   closure report
+      (SRAM data and nets over 100 um)                  sizing are split into clusters of 30    ``repair_buffers.txt``,
+      already hold more than 3,000 buffers              fF, each behind one BUFx12f. The        runs 012 and 013
+      unless the high-fan-out trees are                 3,000 target is still not met (6,220,
+      rebuilt.                                          section 10).
+N5    Buffers counted by their repair name    minor     The report also counts the buffers of   closure report's "in all"
+      miss buffering moved into synthesis.              the release's synthesized netlist       line, and its case with
+                                                        beyond release 1.1's, and the           one netlist only
+                                                        high-fan-out split's buffers.
+N6    Sizing in synthesis can push the        minor     Synthesis is release 1.1's, and all     floorplan and scan check,
+      start utilization out of the                      sizing is done at placement.            start utilization 52.0%,
+      floorplan check's band.                                                                   run 012 synthesis trial
+N7    ``lvs`` judges nothing on a placed      minor     The spare cells went through ``lvs``    run 012, trial 1 sign-off
+      trial, so spare cells tried there are             and ``frozen`` on the first routed
+      not seen by it.                                   trial, and through ``equiv``, ``rtl``
+                                                        and ``structure`` on the same run.
+N8    Placement puts flip-flops at the        serious   Channel parts farther than 23 um from   spare-cell check,
+      bottom of the macro channels, which               every group are closed to placement;    flip-flop reach, runs 012
+      hold no group (60 flip-flops up to                the spots beside the SRAM clock pins    and 013
+      44.7 um from one in trial 1).                     only to global placement.
+N9    A hard blockage over a channel keeps    serious   The blockage is soft over a 6 by 1.5    run 012, trials 2 to 5
+      the SRAM clock gates from their spots             um spot at each SRAM clock pin.
+      beside the clock pins, and the tree
+      stage stops.
+N10   Flip-flops sized to drive 4 cost more   serious   Only the sizing at placement may pick   sign-off ``power`` and
+      power than the buffers that they                  drive 4; the later stages keep to       ``goals``, runs 012 and
+      save (trial 1 at 102.4 mW).                       drives 1 to 3.                          013
+N11   Release 1.0's scan enable tree of       minor     The tree is built of BUFx8.             run 012, trial 2 clock
+      BUFx4 missed the transition limit on                                                      tree stage
+      all 512 leaves, and repair added a
+      buffer to each.
+N12   A hold margin of 10 ps leaves thin      minor     None beyond the ECO stage, which        sign-off ``slack``, run
+      hold on the ``sch*`` input paths at               repairs at zero margin on the           013
+      FF (+3.5 ps in trial 3).                          extracted layout.
+N13   Design repair buffers nets that         minor     Sizing aims at 64 ps, and the sized     run 012 placement
+      sizing brought within the limit,                  drivers are held during the first       experiments
+      because it keeps a margin for                     repair.
+      routing, and sizes weak drivers down
+      again.
 ====  ======================================  ========  ======================================  ==========================
 
 The last column names the run or report that covers each row. Whether each

@@ -162,6 +162,43 @@ File                               Changed    Difference
 A top that was closed on release 1.0's views needs no change of outline,
 pins, supply access or budgets for release 1.1.
 
+1.3 Release 2.0 views
+---------------------
+
+Release 2.0 is a new layout of release 1.1's function in release 1.0's
+outline, with release 1.0's pins and supply straps (block specification,
+section 12.4). ``make views`` writes its views into ``build/rev2/views``
+with the same scripts, and adds the list of spare cells. The table below
+compares them with release 1.0's (run 013, by their sha256 and content).
+
+=================================  =========  ==============================================
+File                               Changed    Difference
+=================================  =========  ==============================================
+``balloch_txas.lef``               no         the same file: outline, pins and obstructions
+``grade.tcl``                      no
+``balloch_txas.gds``               yes        new placement, clock trees and wiring on M1
+                                              to M7; M8, M9 and the pins are release 1.0's
+``balloch_txas.v``                 yes        release 1.1's function, resized and buffered
+                                              anew, and 539 spare cells
+``balloch_txas_*.lib``             yes        area 20,332.8 um2 against 20,646.0; setup,
+                                              hold and clock-to-output arcs move by up to
+                                              about 50 ps at the tables' far corners
+``balloch_txas_*.spef``            yes        every signal net
+``balloch_txas_{func,shift}.sdc``  yes        budgets at the clock ports move by at most
+                                              26.9 ps, with the new clock tree latency
+``clock_wiring.txt``               yes        the new clock trees
+``balloch_txas_spares.txt``        new        each spare cell: instance, master, place,
+                                              orientation and group
+=================================  =========  ==============================================
+
+The footprint is unchanged, so the top's floorplan, pin access and supply
+access stand. The top must be timed again with the new Liberty, SPEF and
+SDC views, whose port budgets are still those of section 5. The spare
+cells are not in release 1.1's synthesized netlist: a top-level
+equivalence check must hold them as added registers and gates with open
+outputs, or take the block as the list says. Their clock pins are tied
+low, so they take no part in the clock tree or in power at the workload.
+
 2 Outline and keep-outs
 =======================
 

@@ -748,6 +748,7 @@ Synthesis at RTL freeze, 7 ways       12,101                    39,210
 Layout of run 003                     12,104                    69,615
 Layout of run 006                     12,104                    56,042
 Layout of run 008                     12,104                    56,708
+Release 2.0, layout of run 013        12,104                    49,913
 ====================================  ========================  ================
 
 The lanes include the slices, parser, holding pipeline, verdict FIFO and
@@ -792,8 +793,52 @@ stand behind a flip-flop or a gate of drive 1 or 2, because synthesis gives
 every flip-flop as ``DFFHQNx1``, and the transition repair at placement
 buffers a weak driver before it upsizes it. Sizing the register outputs and
 inverters ahead of buffering would change the count far more than shorter
-lane routes, which bear only on the long nets. Nothing is changed for this
-in the current layout.
+lane routes, which bear only on the long nets. Release 1.0's layout is not
+changed for this. Release 2.0 removes the cause (section 12.4), and its
+count leaves out its 539 spare cells.
+
+Release 2.0 sizes each driver to the drive that its loads need before any
+buffer is added. Its first trial (run 012, trial 1) sized 11,285 drivers,
+8,324 of them flip-flops, split 333 high-fan-out nets behind strong
+buffers, and left 5,019 transition buffers at placement. The budget below
+was drawn from that trial's net report. SRAM data and the nets longer than
+100 um keep their buffers, the high-fan-out controls were to take two
+strong buffers a net, and the other classes only their nets over 100 um.
+
+=================================  ================  ========
+Nets                               Trial 1, placed   Budget
+=================================  ================  ========
+Lane crossover                     380               150
+Lane buses toward the notch edges  816               200
+SRAM data                          830               850
+High-fan-out controls              1,433             700
+Other                              1,560             1,100
+Total                              5,019             3,000
+=================================  ================  ========
+
+The release 2.0 layout of run 013 holds the transition buffers below,
+beside release 1.0's (closure report ``repair_buffers_compare.txt``). Its
+synthesized netlist is release 1.1's, so no buffering moved into synthesis.
+
+=================================  ===========  ===========
+Nets                               Release 1.0  Release 2.0
+=================================  ===========  ===========
+Lane crossover                     1,185        499
+Lane buses toward the notch edges  3,398        849
+SRAM data                          1,027        900
+High-fan-out controls              2,259        1,776
+Other                              3,502        2,196
+Synthesis beyond release 1.1       --           0
+Total                              11,371       6,220
+=================================  ===========  ===========
+
+The count fell by 5,151 but missed the budget of 3,000. Design repair
+buffers every net within a margin that it keeps for routing, and at the
+placement's wire estimate it buffers nets of 50 to 100 um two or three
+times, whatever drives them: 1,936 buffers serve such nets. Driving them
+with drive-4 flip-flops in place of buffers costs four times the power of
+a buffer each, and the power goal of section 12.4 leaves no room for it.
+The target stays open.
 
 11 Own measurements
 ===================
@@ -817,6 +862,10 @@ Scan shift simulation                         every chain shifts
 Four-state simulation                         no control output is unknown after reset
 Abstract check                                the LEF abstract matches the outline and pin
                                               edges, and every signal pin is reachable
+Spare-cell check, release 2.0                 every flip-flop of the function and every row
+                                              outside the macro channels within 25 um of a
+                                              spare group, spare cells at most 3% of the
+                                              standard-cell area, groups whole and tied
 ============================================  ==============================================
 
 12 Changes after release
@@ -854,6 +903,8 @@ Release  Change                                    Layout
 1.0      first release                             full flow
 1.1      an SA with the group bit set is a spoof   ECO 1 on the 1.0 layout, four
          drop (section 2.4)                        AND2 gates
+2.0      release 1.1's function, with spare cells  new layout in 1.0's outline
+         and transition repair by sizing           and pins (section 12.4)
 =======  ========================================  ===============================
 
 Release 1.1 changes nothing else. The verdict order, the counters, the
@@ -870,3 +921,82 @@ load product in place of ``fetch_valid``. A group SA then loads 0 into
 every way's hit, so the way OR of the next cycle fails the spoof check.
 The gates lie off the compare's path, between two flip-flop outputs and
 the load product.
+
+12.3 Spare cells
+----------------
+
+Release 2.0 holds spare cells, so that a later change can be made in the
+metal layers alone. The changes that this block can expect set the mix of
+a group:
+
+=============================================  ==========================================
+Change                                         Cells
+=============================================  ==========================================
+A verdict term, as in release 1.1              a two-input AND, NAND, NOR or OR per term
+A counter or enable term                       a two-input gate, an inverter
+A register bit                                 a scan flip-flop and a select (AOI22 and
+                                               an inverter)
+A tag-rewrite select                           AOI22 or OAI22 and an inverter
+A weak or long net after the change            a buffer
+=============================================  ==========================================
+
+A group therefore holds one each of NAND2x1, NOR2x1, AND2x2, OR2x2,
+AOI22x1, OAI22x1, BUFx2 and SDFHx1, two INVx1, and the TIELOx1 that holds
+every input low, 11 cells of 1.21 um2 in all, named ``spare_gN_ROLE``.
+Every output is left open. Release 1.1's change took four AND2 gates
+within about 60 um of each other, so a window of that size must hold four
+groups: the groups stand on a 30 um grid over the rows, which also leaves
+no row farther than 25 um from a group. Groups are then added where a row
+is still out of reach. The layout holds 49 groups (539 cells, 59.3 um2,
+0.6% of the standard-cell area, against a limit of 3%).
+
+The groups are fixed before the function's cells are placed, 2 um or more
+from every macro and never in a macro channel. In the strips in front of
+the pin segments they stand behind the port buffers, 4.5 um or more from
+the pin edge, because the west strip backs onto the policy SRAM and the
+strip at the notch's vertical edge onto the lane 0 counter banks. The
+parts of the channels that lie farther than 23 um from every group are
+closed to placement, so that every flip-flop of the function lies within
+25 um of a group.
+
+The spare flip-flop is a scan flip-flop with D, SI, SE and CLK tied low. It
+stands on no scan chain, and its clock is tied off the clock trees, so
+that it loads no leaf and moves no skew. A metal ECO that takes it into
+use joins its clock pin to the nearest leaf net and may put it on a chain.
+The flow's constraint check lists the tied clocks apart with this reason.
+The spare-cell check (section 11) measures the reach and the area on the
+final layout, and the spare cells are handed to integration as a list of
+instance, master and place.
+
+12.4 Release 2.0
+----------------
+
+Release 2.0 is a new layout of release 1.1's function, built from release
+1.1's sources and synthesized netlist. Its ports, outline, pins, pin order
+and the supply straps on M8 and M9 are release 1.0's, and its LEF abstract
+equals release 1.0's, so integration swaps the views and moves nothing.
+The placement, the clock trees and every other layer are new. The
+function, bench, limits, clocks and modes are release 1.1's.
+
+The layout differs from release 1.0's as follows:
+
+- Transition repair sizes first. After global placement every driver
+  whose worst pin misses 64 ps, 20% under the limit, is moved up its
+  drive list to the smallest drive that meets it, or to the nearest when
+  none does. High-fan-out nets that still miss are split into clusters of
+  30 fF, each behind a BUFx12f. Design repair then buffers what is left.
+  Only that sizing may choose a drive-4 flip-flop, which loads the clock a
+  third more than drives 2 and 3.
+- The scan enable tree is built of BUFx8, which meets the transition
+  limit at its 512 leaves without repair.
+- Each lane's output slice is placed in a region in front of its pin
+  segment, behind the port buffers.
+- Hold repair aims 10 ps past the checks, against 20 ps in release 1.0.
+- Spare cells are placed as section 12.3 gives.
+
+The release is held to the released limits and to goals of its own:
+placed cells without the spare cells at most 50,000, the estimate of
+section 10; standard-cell area without the spare cells below release
+1.0's 9,638.5 um2; power at the workload below release 1.0's 100.3 mW; and
+setup slack at SS in ``func`` of at least +50 ps, so that later ECOs keep
+room.
