@@ -14,8 +14,9 @@ trials that chose its settings: a synthesis trial, a series of experiments
 on release 1.0's global placement, and ten whole trials of the flow, each
 from release 1.1's netlist to GDS in about four minutes on six threads.
 Trial settings were variants of ``flow/release_2_0.tcl`` as named in each
-section; the settings that were kept are those of trial 6, committed in
-eb74bd0. Cell counts leave the 539 spare cells out. Power is the sign-off's
+section, run from working copies that were not committed one by one. The
+settings that were kept are those of trial 6, committed in eb74bd0, and
+only they rebuild from a commit. Cell counts leave the 539 spare cells out. Power is the sign-off's
 figure at the workload; the other slacks are the flow's own final report
 unless a sign-off run is named.
 

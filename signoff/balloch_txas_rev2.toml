@@ -162,7 +162,7 @@ max    = 50000
 # 59.3 um2
 [[goal]]
 figure = "function_cell_area_um2"
-value  = "cell_area_um2 - 59.292"
+value  = "cell_area_um2 - 59.297"
 max    = 9638.4
 
 # Below release 1.0's power at the workload
