@@ -130,9 +130,9 @@ reason = "the lookup gives only the pass, spoof and tag kinds, so no counter upd
 # 49 spare flip-flops are tied low off the clock trees, to be joined to
 # the nearest leaf net by the metal ECO that takes one into use; until
 # then they are registers that the synthesized netlist lacks, with a
-# constant clock. structure, equiv, rtl, gatesim, clocks, constrained,
-# lvs and frozen judged them on the first trials with no entry here
-# (runs/012).
+# constant clock. structure, equiv, rtl, clocks, constrained, lvs and
+# frozen judged them on the first routed trial, and gatesim too on the
+# release's whole run, with no entry here (runs/012 and runs/013).
 
 # ----------------------------------------------------------------------
 # Frozen footprint
