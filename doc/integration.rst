@@ -193,8 +193,21 @@ File                               Changed    Difference
 
 The footprint is unchanged, so the top's floorplan, pin access and supply
 access stand. The top must be timed again with the new Liberty, SPEF and
-SDC views, whose port budgets are still those of section 5. The spare
-cells are not in release 1.1's synthesized netlist: a top-level
+SDC views, whose port budgets are still those of section 5. The clock
+trees are new, so the mean arrival at the registers, to which the top
+balances its port registers (section 4), moves as below (sign-off of run
+013); the skew is 16.7 ps.
+
+==============  ======  ================  ================
+Clock           Corner  Release 1.0       Release 2.0
+==============  ======  ================  ================
+``core_clk``    SS      279.0 ps          281.0 ps
+``core_clk``    FF      177.4 ps          176.7 ps
+``mgmt_clk``    SS      145.6 ps          117.6 ps
+``mgmt_clk``    FF      91.0 ps           72.7 ps
+==============  ======  ================  ================
+
+The spare cells are not in release 1.1's synthesized netlist: a top-level
 equivalence check must hold them as added registers and gates with open
 outputs, or take the block as the list says. Their clock pins are tied
 low, so they take no part in the clock tree or in power at the workload.
