@@ -27,4 +27,6 @@ Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area
 009     1366c1d     release       +78.5   0        +15.9   0         0      9,638    ``009_release.rst``
 010     99a89e4     ECO 1         +78.5   0        +15.9   0         0      9,639    ``010_eco1.rst``
 011     e6cdcdc     release 1.1   +78.5   0        +15.9   0         0      9,639    ``011_release_1_1.rst``
+012     eb74bd0     2.0 trials    +109.9  0        +7.7    0         --     9,325    ``012_rev2_trials.rst``
+013     ac24366     release 2.0   +109.9  0        +7.7    0         0      9,325    ``013_release_2_0.rst``
 ======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
