@@ -97,7 +97,8 @@ Address            Access  Register
 0x2000 + 256 *w*   WO      VLAN allow list, way *w* = 0 to 3, index *n*: writes data
 + *n*
 0x3000 + *g*       WO      policy of gVF *g*: writes {STAGE3, STAGE2, STAGE1, data}
-                           and the tag mode flip-flops of that VF
+                           and the tag mode flip-flops of that VF; STAGE1 bit 18 is
+                           entry bit 50, ``spoof_check_off`` from release 2.1
 0x4000 + 512 *l*   RO      counter of lane *l*, bank *k*, VF *v*: returns bits [31:0]
 + 128 *k* + *v*            and copies bits [63:32] to COUNTER_HI in the same access
 =================  ======  =======================================================================
@@ -106,7 +107,8 @@ A MAC way *w* at or above ``MAC_WAYS`` is unmapped. The entry formats are
 those of the specification's section 2.9. A MAC entry whose SA has the group
 bit set (SA bit 40, which is bit 8 of STAGE1) is written and stored
 unchanged. From release 1.1 a frame with such an SA is a spoof drop whatever
-the table holds; release 1.0 passes it when a valid way holds its SA and gVF. A table entry is written whole in
+the table holds, unless its VF's policy entry has ``spoof_check_off`` set
+(release 2.1); release 1.0 passes it when a valid way holds its SA and gVF. A table entry is written whole in
 one SRAM write, at the access to its address, so the staging registers may
 be written in any order beforehand and keep their values afterwards. The
 STAGE and CLASS registers are 0 after a core reset.
@@ -124,10 +126,14 @@ Table write and a lookup of the same        The write takes a free slot. A looku
 entry                                       reads the old entry and one in a later slot the new, whole.
                                             Which side of the write a frame falls on is free.
 MAC write and a lookup of a frame with a    From release 1.1 the frame is a spoof drop on either side of
-group SA at the same index                  the write, whatever the old and new entries hold.
-Policy write and a frame of that VF         The frame follows the old entry or the new one whole. A frame
-in flight                                   whose travelling mode differs from the entry that it reads is
-                                            a tag and EtherType drop.
+group SA at the same index                  the write, whatever the old and new entries hold, unless the
+                                            policy entry that its lookup reads has ``spoof_check_off``
+                                            set (release 2.1). The frame then passes the spoof check on
+                                            either side of the write.
+Policy write and a frame of that VF         The frame follows the old entry or the new one whole, its
+in flight                                   ``spoof_check_off`` bit included. A frame whose travelling
+                                            mode differs from the entry that it reads is a tag and
+                                            EtherType drop.
 CLASS write and a frame in flight           The frame's class match uses the old or the new value; the
                                             order is free.
 Counter read and an update of the same      The read returns the count before or after the update; the

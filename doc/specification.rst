@@ -143,7 +143,13 @@ Each frame gets exactly one verdict, decided in the order below.
    bit set (SA bit 40, the I/G bit of byte 6, as in the broadcast SA) is never
    the address of one station, so it fails the check whatever the allow list
    holds. Release 1.0 lacks this group-bit rule and passes such a frame when a
-   valid way holds its SA and gVF.
+   valid way holds its SA and gVF. From release 2.1, a frame whose policy
+   entry has ``spoof_check_off`` (bit 50) set passes the spoof check
+   whatever its SA holds, the group bit included, and whatever the MAC
+   allow list holds. Hosts set the bit for a trusted VF, such as one that
+   runs a bridge, a bond or a router and so sends frames with source
+   addresses that it does not own. The later steps judge such a frame as
+   any other.
 3. The policy check: the tag mode that travels with the frame (section 2.6)
    must equal the mode in the policy entry that the lookup reads. Otherwise
    the frame is a tag and EtherType drop.
@@ -277,14 +283,19 @@ Table           Macro                 Count    Entry
 MAC allow       ``fakeram_256x64``    8        [47:0] MAC, [55:48] gVF, [56] valid
 VLAN allow      ``fakeram7_256x32``   4        [11:0] VID, [19:12] gVF, [20] valid
 Policy          ``fakeram_256x128``   1        [15:0] S-tag TCI, [31:16] C-tag TCI,
-                                               [47:32] class mask, [49:48] tag mode
+                                               [47:32] class mask, [49:48] tag mode,
+                                               [50] ``spoof_check_off`` (release 2.1)
 Counters        ``fakeram7_128x64``   8        64-bit count
 ==============  ====================  =======  =========================================
 
 Bits that the table does not name are reserved. Software writes them as 0,
 and the block ignores them. A MAC entry whose SA has the group bit set is
 written and stored unchanged, but from release 1.1 no frame passes the spoof
-check on it.
+check on it. Policy bit 50 is reserved up to release 2.0 and is
+``spoof_check_off`` from release 2.1 (section 2.4). Bits 51 to 127 stay
+reserved. A policy write reaches a lookup as the interface specification's
+section 4 states, for this bit as for the others, and the post-reset sweep
+clears it with the rest of the entry.
 
 The EtherType class table holds 16 entries in flip-flops. Entry *i* has a
 16-bit value and a 16-bit mask, and matches EtherType *e* when (*e* ^
@@ -905,6 +916,9 @@ Release  Change                                    Layout
          drop (section 2.4)                        AND2 gates
 2.0      release 1.1's function, with spare cells  new layout in 1.0's outline
          and transition repair by sizing           and pins (section 12.4)
+2.1      policy bit 50 turns the spoof check off   metal-only ECO 2 on the 2.0
+         for its VF (section 2.4)                  layout, from spare cells
+                                                   (section 12.5)
 =======  ========================================  ===============================
 
 Release 1.1 changes nothing else. The verdict order, the counters, the
@@ -1000,3 +1014,22 @@ section 10; standard-cell area without the spare cells below release
 1.0's 9,638.5 um2; power at the workload below release 1.0's 100.3 mW; and
 setup slack at SS in ``func`` of at least +50 ps, so that later ECOs keep
 room.
+
+12.5 Release 2.1
+----------------
+
+Release 2.1 is release 2.0 with the ``spoof_check_off`` bit of section
+2.4, made in the metal layers alone from release 2.0's spare cells, so
+that release 2.0's base-layer masks serve again. With the bit clear the
+block behaves exactly as release 1.1.
+
+The bit is held in one new flip-flop of the entry stage,
+``entry_spoof_check_off``, which loads policy read data bit 50 in every
+cycle, and the way OR that sets ``check_spoof_pass`` takes it as a ninth
+term. Its neighbours in ``entry_policy`` load only after a lookup read,
+through a select in front of each flip-flop. The new flip-flop needs no
+such select, because ``check_spoof_pass`` loads only in the cycle after a
+lookup read, when the flip-flop holds that read's bit. The register then
+maps onto a spare scan flip-flop with nothing in front of its D pin, and
+the ninth term onto one spare two-input gate.
+
