@@ -293,3 +293,10 @@ include scripts/eco1.mk
 
 # The new layout of release 1.1, in folders of its own
 include scripts/rev2.mk
+
+# ======================================================================
+# Release 2.1
+# ======================================================================
+
+# The metal-only ECO on release 2.0's final layout
+include scripts/eco2.mk

@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------
+# eco2.mk
+# Release 2.1: the metal-only ECO on release 2.0
+# ----------------------------------------------------------------------
+
+eco2_default_goal := $(.DEFAULT_GOAL)
+
+# The patches in eco/eco2/ apply on top of release 1.1's patched copy, to
+# a copy of their own, in the same way as release 1.1's
+ECO2_DIR     := build/eco2
+ECO2_SRC     := $(ECO2_DIR)/src
+ECO2_PATCHES := $(sort $(wildcard eco/eco2/*.patch))
+ECO2_DESIGN  := $(ECO2_SRC)/design.json
+
+.PHONY: eco2-src
+
+eco2-src: $(ECO2_DESIGN)
+
+$(ECO2_DIR)/src.key: $(ECO2_PATCHES) $(ECO1_DIR)/src.key scripts/eco2.mk scripts/eco1_design.py FORCE
+	@mkdir -p $(ECO2_DIR)
+	@sha256sum $(ECO2_PATCHES) $(ECO1_DIR)/src.key scripts/eco2.mk scripts/eco1_design.py > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(ECO2_DESIGN): $(ECO2_DIR)/src.key $(ECO1_DESIGN)
+	@rm -rf $(ECO2_SRC)
+	@mkdir -p $(ECO2_SRC)
+	@cp -r $(ECO1_SRC)/rtl $(ECO1_SRC)/tb $(ECO2_SRC)/
+	@for patch in $(ECO2_PATCHES); do \
+	  patch -p1 -F0 -d $(ECO2_SRC) < $$patch > $(ECO2_DIR)/patch.log 2>&1 \
+	    && ! grep -Eq "offset|fuzz" $(ECO2_DIR)/patch.log \
+	    || { echo "$$patch does not apply to release 1.1"; cat $(ECO2_DIR)/patch.log; rm -rf $(ECO2_SRC); exit 1; }; \
+	  echo "applied $$patch"; \
+	done
+	@sed -i 's|^`include "$(ECO1_SRC)/tb/models/|`include "$(ECO2_SRC)/tb/models/|' $(ECO2_SRC)/tb/models/*.sv
+	@python3 scripts/eco1_design.py design.json $(ECO2_SRC) > $@.new && mv $@.new $@
+
+# The copy's RTL files, in design.json's order
+ECO2_RTL_FILES := $(addprefix $(ECO2_SRC)/,$(ECO1_RTL))
+
+$(ECO2_RTL_FILES): $(ECO2_DESIGN) ;
+
+# ======================================================================
+# Reference netlist
+# ======================================================================
+
+# Release 1.0's synthesis target and script on the release 2.1 copy
+ECO2_SYNTH_DIR     := $(ECO2_DIR)/syn
+ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/balloch_txas.v
+
+.PHONY: eco2-synth
+
+eco2-synth: $(ECO2_DESIGN)
+	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO2_SYNTH_DIR) RTL_FILES="$(ECO2_RTL_FILES)" ECO1_SYNTH=1
+
+ifndef ECO1_SYNTH
+$(ECO2_SYNTH_NETLIST): eco2-synth ;
+endif
+
+# ======================================================================
+# Layout
+# ======================================================================
+
+# The change starts from release 2.0's final, filled layout. The patch
+# stage moves pins onto spare cells, the route stage routes the changed
+# nets in a scratch session with every other wire held, and the final
+# stage takes their wires into the patched layout and writes the views.
+ECO2_PD       := $(ECO2_DIR)/pd
+ECO2_START    := $(REV2_PD)/9_final.odb
+ECO2_SETTINGS := RELEASE_SETTINGS=$(REV2_SETTINGS)
+
+# Signal layers of the changed nets. The policy SRAM's read data pins
+# lie on M4, so M4 is the lowest top layer that reaches them (run 014).
+ECO2_LAYERS ?= M2-M4
+
+INPUTS_eco2_1_patch := $(ECO2_START) $(REV2_PD)/scan_chains.tsv $(ECO2_SYNTH_NETLIST) \
+                       $(STAGE_SETUP) $(REV2_SETTINGS) $(REV2_INPUTS) flow/eco2.tcl flow/reports.tcl
+INPUTS_eco2_2_route := $(ECO2_PD)/1_patch.odb $(PNR_HOOKS) flow/eco2_route.tcl
+INPUTS_eco2_9_final := $(ECO2_PD)/2_route.def $(REV2_PD)/final.def \
+                       $(STAGE_SETUP) $(REV2_SETTINGS) $(REV2_INPUTS) flow/eco2_final.tcl flow/reports.tcl
+
+$(ECO2_PD)/%.key: $$(INPUTS_eco2_$$*) FORCE
+	@mkdir -p $(ECO2_PD)/reports $(ECO2_PD)/logs
+	@{ sha256sum $(INPUTS_eco2_$*); echo "layers $(ECO2_LAYERS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: eco2-patch eco2-final
+
+eco2-patch: $(ECO2_PD)/1_patch.odb
+
+eco2-final: $(ECO2_PD)/final.gds
+
+# Stage script, database read, log name, further environment
+define eco2_stage
+	@test -n "$(PNR)" || { echo "tools/tools.mk names no router (PNR)"; exit 1; }
+	@echo "stage eco2 $(3)"
+	@PD_DIR=$(ECO2_PD) $(ECO2_SETTINGS) $(if $(2),STAGE_IN=$(2)) $(4) \
+	  $(PNR) -threads $(THREADS) -exit $(1) > $(ECO2_PD)/logs/$(3).log 2>&1 \
+	  || { tail -30 $(ECO2_PD)/logs/$(3).log; exit 1; }
+endef
+
+$(ECO2_PD)/1_patch.odb: $(ECO2_PD)/1_patch.key
+	$(call eco2_stage,flow/eco2.tcl,$(ECO2_START),1_patch,ECO_REFERENCE=$(ECO2_SYNTH_NETLIST) ECO_CHAINS=$(REV2_PD)/scan_chains.tsv ECO_LAYERS=$(ECO2_LAYERS))
+	@sed -n '/^Nets whose pins change/,$$p' $(ECO2_PD)/reports/eco2_patch.txt
+
+$(ECO2_PD)/1_patch.def $(ECO2_PD)/changed_nets.txt $(ECO2_PD)/spares_used.tsv $(ECO2_PD)/scan_chains.tsv: $(ECO2_PD)/1_patch.odb ;
+
+$(ECO2_PD)/2_route.def: $(ECO2_PD)/2_route.key
+	$(call eco2_stage,flow/eco2_route.tcl,,2_route,ECO_LAYERS=$(ECO2_LAYERS) PNR_HOOKS=$(PNR_HOOKS))
+	@grep -E "^held|^Total wire length =" $(ECO2_PD)/logs/2_route.log
+
+$(ECO2_PD)/9_final.odb: $(ECO2_PD)/9_final.key
+	$(call eco2_stage,flow/eco2_final.tcl,$(ECO2_PD)/1_patch.odb,9_final,ECO_RELEASE_DEF=$(REV2_PD)/final.def)
+	@cat $(ECO2_PD)/reports/eco2_nets.txt
+
+$(ECO2_PD)/final.def $(ECO2_PD)/final.v: $(ECO2_PD)/9_final.odb ;
+
+$(ECO2_PD)/final.gds: $(ECO2_PD)/final.def flow/stream.py
+	@$(KLAYOUT) -zz -r flow/stream.py -rd platform=$(ASAP7_DIR) \
+	  -rd def_file=$(ECO2_PD)/final.def -rd gds_file=$@ -rd top=balloch_txas \
+	  -rd black_boxes="$(SRAM_VIEWS)" > $(ECO2_PD)/logs/stream.log 2>&1 \
+	  || { tail -20 $(ECO2_PD)/logs/stream.log; exit 1; }
+	@tail -1 $(ECO2_PD)/logs/stream.log
+
+.DEFAULT_GOAL := $(eco2_default_goal)
