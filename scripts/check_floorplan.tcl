@@ -44,6 +44,21 @@ set unscanned_flops    5
 set spare_prefix       spare_
 set spare_flops_expected [expr {[info exists ::env(CHECK_SPARE_FLOPS)] ? $::env(CHECK_SPARE_FLOPS) : 0}]
 
+# Spare cells that a metal ECO took into use, one instance a line in the
+# first column of the ECO's list; a used flip-flop belongs on a chain
+set spares_used {}
+if {[info exists ::env(CHECK_SPARE_USED)] && $::env(CHECK_SPARE_USED) ne ""} {
+  set used_file [open $::env(CHECK_SPARE_USED)]
+  foreach line [split [read $used_file] "\n"] {
+    if {[string trim $line] eq "" || [string match "#*" $line]} continue
+    lappend spares_used [lindex [split $line "\t"] 0]
+  }
+  close $used_file
+  if {![llength $spares_used]} {
+    error "$::env(CHECK_SPARE_USED) lists no used spare cell"
+  }
+}
+
 # ======================================================================
 # Findings
 # ======================================================================
@@ -158,6 +173,10 @@ set cells  {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+
+  # Fill only pads the finished rows and is no placement, so a final
+  # layout is judged as placed
+  if {[string match FILLER* [$master getName]]} continue
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros $inst
@@ -449,7 +468,8 @@ set scan_flops {}
 set plain_flops {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] && [string match $spare_prefix* [$inst getName]]} {
+  if {[string match SDFH* $master] && [string match $spare_prefix* [$inst getName]]
+      && [$inst getName] ni $spares_used} {
     lappend spare_flops $inst
   } elseif {[string match SDFH* $master]} {
     dict set scan_flops [$inst getName] 0

@@ -55,10 +55,23 @@ set tie_pin  L
 set flop_pattern {^(DFF|SDF|DHL|DLL)}
 set skip_pattern {^(FILLER|DECAP|TAPCELL)}
 
-# The expected count is read after the case, which may change it
+# The expected count and the used list are read after the case, which
+# may change them
 set expected_groups ""
 if {[info exists ::env(CHECK_SPARE_GROUPS)]} {
   set expected_groups [string trim $::env(CHECK_SPARE_GROUPS)]
+}
+
+# Cells that a metal ECO took into use, as its list names them. Without
+# a list every spare cell must still be spare.
+set used_path ""
+if {[info exists ::env(CHECK_SPARE_USED)]} {
+  set used_path [string trim $::env(CHECK_SPARE_USED)]
+}
+set have_list [expr {$used_path ne ""}]
+set reach_path ""
+if {[info exists ::env(CHECK_SPARE_REACH)]} {
+  set reach_path [string trim $::env(CHECK_SPARE_REACH)]
 }
 
 # ======================================================================
@@ -83,19 +96,101 @@ proc is_supply {mterm} {
   expr {[$mterm getSigType] in {POWER GROUND}}
 }
 
-# Group centres are a flat list {group x y ...} in database units.
-# Returns {distance group} of the nearest group to (x, y).
-proc nearest_group {centres x y} {
+# Points are a flat list {name x y ...} in database units, group
+# centres or cells. Returns {distance name} of the nearest to (x, y).
+proc nearest {points x y} {
   set best_distance Inf
-  set best_group {}
-  foreach {group gx gy} $centres {
-    set distance [expr {hypot($x - $gx, $y - $gy)}]
+  set best_name {}
+  foreach {name px py} $points {
+    set distance [expr {hypot($x - $px, $y - $py)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best_group $group
+      set best_name $name
     }
   }
-  list $best_distance $best_group
+  list $best_distance $best_name
+}
+
+# Lines are "instance<tab>master[<tab>anything]" or comments. Returns
+# {entries faults}, entries a dict of instance to master, and fails on
+# a file that cannot be read.
+proc read_used_list {path} {
+  if {![file isfile $path]} {
+    error "$path does not exist"
+  }
+  set file [open $path r]
+  set text [read $file]
+  close $file
+  if {[string trim $text] eq ""} {
+    error "$path is empty"
+  }
+  set entries [dict create]
+  set faults {}
+  set number 0
+  foreach line [split [string trimright $text \n] \n] {
+    incr number
+    if {[string index $line 0] eq "#"} continue
+    set fields [split $line \t]
+    lassign $fields instance master
+    if {[llength $fields] < 2 || ![regexp {^\S+$} $instance] || ![regexp {^\S+$} $master]} {
+      lappend faults "line $number unparsed: \"$line\""
+    } elseif {[dict exists $entries $instance]} {
+      lappend faults "line $number lists $instance again"
+    } else {
+      dict set entries $instance $master
+    }
+  }
+  list $entries $faults
+}
+
+# Driver of a net as {pin ITERM} or {port BTERM}, {} if undriven
+proc driver_of {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} {
+      return [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port $bterm]
+    }
+  }
+  return {}
+}
+
+proc tie_driven {net} {
+  lassign [driver_of $net] kind driver
+  expr {$kind eq "pin" && [string match TIE* [[[$driver getInst] getMaster] getName]]}
+}
+
+# A net from the clock trees: driven by a cell other than a tie, and
+# marked as a clock or clocking a function cell
+proc clock_net {net} {
+  lassign [driver_of $net] kind driver
+  if {$kind ne "pin" || [tie_driven $net]} {
+    return 0
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![string match spare_* [[$iterm getInst] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}
+}
+
+proc net_name {net} {
+  expr {$net eq "NULL" ? "no net" : [$net getName]}
 }
 
 # ======================================================================
@@ -162,6 +257,54 @@ foreach group $group_numbers {
 }
 
 # ======================================================================
+# Used cells
+# ======================================================================
+
+# Each listed cell must be a spare cell of a group, with the listed
+# master. The used flip-flops join the function's.
+set used [dict create]
+set used_flops {}
+set used_groups {}
+if {$have_list} {
+  set entries {}
+  set list_faults {}
+  set unread [catch {read_used_list $used_path} result]
+  if {!$unread} {
+    lassign $result entries list_faults
+  }
+  dict for {name master} $entries {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend list_faults "$name is not in the layout"
+    } elseif {![regexp {^spare_g([0-9]+)_([a-z0-9]+)$} $name -> group role] || ![dict exists $role_masters $role]
+              || $inst ni $spares} {
+      lappend list_faults "$name is no spare cell"
+    } elseif {[[$inst getMaster] getName] ne $master} {
+      lappend list_faults "$name is [[$inst getMaster] getName], listed as $master"
+    } else {
+      dict set used $name $inst
+      lappend used_groups [scan $group %d]
+      if {[regexp $flop_pattern $master]} {
+        lappend used_flops $inst
+        lappend flops $inst
+      }
+    }
+  }
+  set used_groups [lsort -unique -integer $used_groups]
+  if {$unread} {
+    finding 0 "used list: [regsub {^couldn't open } $result {cannot open }], so no cell counts as used"
+  } else {
+    finding [expr {[llength $list_faults] == 0}] \
+      "used list: $used_path names [dict size $used] spare cells, [llength $list_faults] faults[first $list_faults]"
+  }
+}
+set left_spares [lmap inst $spares {
+  if {[dict exists $used [$inst getName]]} continue
+  set inst
+}]
+set apart [expr {$have_list ? " (used cells apart)" : ""}]
+
+# ======================================================================
 # Flip-flop reach
 # ======================================================================
 
@@ -175,7 +318,7 @@ foreach inst $flops {
     continue
   }
   lassign [centre $inst] x y
-  lassign [nearest_group $centres $x $y] distance group
+  lassign [nearest $centres $x $y] distance group
   set distance [um $distance]
   if {$distance > $reach_limit} {
     lappend beyond [list $distance [$inst getName] [um $x] [um $y]]
@@ -189,11 +332,68 @@ if {!$have_groups || [llength $flops] == [llength $unplaced]} {
   finding 0 "flip-flop reach: [llength $flops] flip-flops, [llength $unplaced] of them unplaced, and [llength $group_numbers] spare groups, nothing to measure"
 } else {
   finding [expr {[llength $beyond] == 0 && [llength $unplaced] == 0}] \
-    [format "flip-flop reach: worst %.2f um, %s; %d of %d flip-flops beyond %.0f um, %d unplaced%s" \
-      $worst_distance $worst_flop [llength $beyond] [llength $flops] $reach_limit [llength $unplaced] [first $unplaced]]
+    [format "flip-flop reach: worst %.2f um, %s; %d of %d flip-flops beyond %.0f um, %d unplaced%s%s" \
+      $worst_distance $worst_flop [llength $beyond] [llength $flops] $reach_limit [llength $unplaced] [first $unplaced] \
+      [expr {$have_list ? " (groups as places, used flip-flops with the function's)" : ""}]]
 }
 foreach miss [lrange [lsort -real -decreasing -index 0 [expr {$have_groups ? $beyond : {}}]] 0 4] {
   puts [format "      spares  %.2f um  %s at (%.2f, %.2f)" {*}$miss]
+}
+
+# The reach to the unused spare flip-flops is a figure and never fails.
+# Taking a group's flip-flop opens a hole of about one grid pitch in it,
+# while the group still serves as a place for gates.
+if {$have_list} {
+  set free_flops {}
+  foreach inst $left_spares {
+    if {[regexp $flop_pattern [[$inst getMaster] getName]]} {
+      lappend free_flops [$inst getName] {*}[centre $inst]
+    }
+  }
+  set remote {}
+  set placed 0
+  set worst {}
+  foreach inst $flops {
+    if {![$inst isPlaced]} continue
+    incr placed
+    lassign [centre $inst] x y
+    lassign [nearest $free_flops $x $y] distance spare
+    set miss [list [um $distance] [$inst getName] [um $x] [um $y] $spare]
+    if {[lindex $miss 0] > $reach_limit} {
+      lappend remote $miss
+    }
+    if {$worst eq {} || [lindex $miss 0] > [lindex $worst 0]} {
+      set worst $miss
+    }
+  }
+  set remote [lsort -real -decreasing -index 0 $remote]
+  if {$worst eq {}} {
+    set worst_text "nothing placed"
+  } else {
+    set worst_text [format "worst %.2f um, %s at (%.2f, %.2f), nearest %s" {*}$worst]
+  }
+  if {$reach_path ne ""} {
+    file mkdir [file dirname $reach_path]
+    set out [open $reach_path w]
+    puts $out "# Generated by scripts/check_spares.tcl from the layout and used list below. Do not edit."
+    puts $out "# Layout     $::env(CHECK_DB)"
+    puts $out "# Used list  $used_path"
+    puts $out [format "# Function flip-flops farther than %.0f um from every unused spare flip-flop, um" $reach_limit]
+    puts $out [join {#flip-flop x y distance nearest} "\t"]
+    foreach miss $remote {
+      lassign $miss distance name x y spare
+      puts $out [join [list $name [format %.2f $x] [format %.2f $y] [format %.2f $distance] $spare] "\t"]
+    }
+    close $out
+    set where "listed in $reach_path"
+  } else {
+    set where "no list file asked for"
+  }
+  puts [format "FIGURE spares  unused flip-flop reach: %d of %d flip-flops farther than %.0f um from every one of %d unused spare flip-flops, %s; a figure, not a target, %s" \
+    [llength $remote] $placed $reach_limit [expr {[llength $free_flops] / 3}] $worst_text $where]
+  foreach miss [lrange $remote 0 4] {
+    puts [format "      spares  %.2f um  %s at (%.2f, %.2f)" {*}[lrange $miss 0 3]]
+  }
 }
 
 # ======================================================================
@@ -278,7 +478,7 @@ foreach row $rows {
       incr exempt
       continue
     }
-    lassign [nearest_group $centres $x $y] distance group
+    lassign [nearest $centres $x $y] distance group
     set distance [um $distance]
     if {$distance > $reach_limit} {
       lappend far [list $distance [um $x] [um $y] [$row getName]]
@@ -313,9 +513,9 @@ if {$count_ok} {
   set expected_text "a number in CHECK_SPARE_GROUPS, which is not set"
 }
 finding [expr {$count_ok && $have_groups && [llength $group_numbers] == $expected_groups}] \
-  "groups: [llength $group_numbers] groups, expected $expected_text"
+  "groups: [llength $group_numbers] groups, expected $expected_text[expr {$have_list ? "; [llength $used_groups] with used cells" : ""}]"
 finding [expr {$count_ok && $spare_flops == $expected_groups}] \
-  "spare flip-flops: $spare_flops, expected [expr {$count_ok ? $expected_groups : {none given}}]"
+  "spare flip-flops: $spare_flops, expected [expr {$count_ok ? $expected_groups : {none given}}][expr {$have_list ? "; [llength $used_flops] used, [expr {$spare_flops - [llength $used_flops]}] left" : ""}]"
 
 # One cell of each role with its master
 set broken {}
@@ -334,9 +534,10 @@ foreach name $strays {
   lappend broken "$name is no role of a group"
 }
 finding [expr {$have_groups && [llength $broken] == 0}] \
-  "contents: [llength $spares] spare cells in [llength $group_numbers] groups, [llength $broken] faults[first $broken]$no_spares"
+  "contents: [llength $spares] spare cells in [llength $group_numbers] groups,[expr {$have_list ? " [dict size $used] used, [llength $left_spares] left," : ""}] [llength $broken] faults[first $broken]$no_spares"
 
-# Every input on the group's tie net, which only the tie drives
+# Every input of a cell left spare on the group's tie net, which only
+# the tie drives
 set loose {}
 set tie_faults {}
 foreach group $group_numbers {
@@ -359,6 +560,7 @@ foreach group $group_numbers {
   }
   dict for {role insts} $cells {
     foreach inst $insts {
+      if {[dict exists $used [$inst getName]]} continue
       foreach iterm [$inst getITerms] {
         set mterm [$iterm getMTerm]
         if {[$mterm getIoType] ne "INPUT" || [is_supply $mterm]} continue
@@ -371,12 +573,12 @@ foreach group $group_numbers {
   }
 }
 finding [expr {$have_groups && [llength $loose] == 0 && [llength $tie_faults] == 0}] \
-  "tie nets: [llength $loose] spare inputs off their group's tie net, [llength $tie_faults] tie nets not driven by their tie alone[first [concat $loose $tie_faults]]$no_spares"
+  "tie nets: [llength $loose] spare inputs off their group's tie net$apart, [llength $tie_faults] tie nets not driven by their tie alone[first [concat $loose $tie_faults]]$no_spares"
 
 # Every output open, or alone on its net
 set joined {}
 set outputs 0
-foreach inst $spares {
+foreach inst $left_spares {
   if {[string match *_tie [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -389,7 +591,7 @@ foreach inst $spares {
   }
 }
 finding [expr {$have_groups && [llength $joined] == 0}] \
-  "outputs: [llength $joined] of $outputs spare outputs joined to other pins[first $joined]$no_spares"
+  "outputs: [llength $joined] of $outputs spare outputs joined to other pins$apart[first $joined]$no_spares"
 
 set loose_cells [lmap inst $spares {
   if {[$inst getPlacementStatus] eq "FIRM"} continue
@@ -411,6 +613,7 @@ foreach group $group_numbers {
   if {![dict exists $cells flop]} continue
   set low [$block findNet spare_g${group}_low]
   foreach inst [dict get $cells flop] {
+    if {[dict exists $used [$inst getName]]} continue
     incr spare_flop_count
     set links {}
     foreach pin {SI SE} {
@@ -435,7 +638,82 @@ foreach group $group_numbers {
   }
 }
 finding [expr {$spare_flop_count > 0 && [llength $chained] == 0}] \
-  "scan: [llength $chained] of $spare_flop_count spare flip-flops on a scan chain[first $chained]$no_spares"
+  "scan: [llength $chained] of $spare_flop_count spare flip-flops on a scan chain$apart[first $chained]$no_spares"
+
+# ======================================================================
+# Cells in use
+# ======================================================================
+
+# A used cell takes at least one input from the function, leaves none
+# floating, and drives other pins. Inputs that the change does not need
+# may stay on the tie net. A used flip-flop is clocked from a clock net,
+# takes scan data and enable from the chains, and feeds a scan input.
+if {$have_list} {
+  set idle {}
+  set idle_cells 0
+  dict for {name inst} $used {
+    set faults {}
+    regexp {^(spare_g[0-9]+)_} $name -> prefix
+    set low [$block findNet ${prefix}_low]
+    set driven 0
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[is_supply $mterm]} continue
+      set net [$iterm getNet]
+      if {[$mterm getIoType] eq "INPUT"} {
+        if {[driver_of $net] eq {}} {
+          lappend faults "$name/[$mterm getName] on [net_name $net], undriven"
+        } elseif {$net ne $low && ![tie_driven $net]} {
+          set driven 1
+        }
+      } elseif {[string match *_tie $name]} {
+        set loads [lmap load [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+          set cell [[$load getInst] getName]
+          if {$cell eq $name || ([string match spare_* $cell] && ![dict exists $used $cell])} continue
+          set cell
+        }]
+        if {![llength $loads]} {
+          lappend faults "$name/[$mterm getName] holds no input outside the cells left spare"
+        }
+      } elseif {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        lappend faults "$name/[$mterm getName] on [net_name $net], joined to no other pin"
+      }
+    }
+    if {!$driven && ![string match *_tie $name]} {
+      set faults [linsert $faults 0 "$name has every input on a tie net"]
+    }
+    if {$inst in $used_flops} {
+      set clock [pin_net $inst CLK]
+      if {![clock_net $clock]} {
+        lappend faults "$name/CLK on [net_name $clock], not a clock net"
+      }
+      foreach pin {SE SI} {
+        set net [pin_net $inst $pin]
+        if {[driver_of $net] eq {} || [tie_driven $net]} {
+          lappend faults "$name/$pin on [net_name $net], tied or undriven"
+        }
+      }
+      set chained 0
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+          if {[[$load getMTerm] getName] eq "SI" && [$load getInst] ne $inst} {
+            set chained 1
+          }
+        }
+      }
+      if {!$chained} {
+        lappend faults "$name feeds no scan input"
+      }
+    }
+    if {[llength $faults]} {
+      incr idle_cells
+      lappend idle {*}$faults
+    }
+  }
+  finding [expr {$idle_cells == 0}] \
+    "used cells: $idle_cells of [dict size $used] used spare cells not wired into the function, [llength $idle] faults[first $idle]"
+}
 
 # ======================================================================
 # Verdict

@@ -2,11 +2,13 @@
 # spares_cell_missing.tcl
 # Spare-cell case: a group without its AOI22
 # ----------------------------------------------------------------------
-# expect: spares contents: .* [1-9][0-9]* faults, first group 2 has 0 aoi22
+# expect: spares contents: .* [1-9][0-9]* faults, first group [0-9]+ has 0 aoi22
 
+source [file join [file dirname [info script]] spares_pick.tcl]
 set block [ord::get_db_block]
 
-set gate [$block findInst spare_g2_aoi22]
+set name [spares_pick aoi22]
+set gate [$block findInst $name]
 $gate setDoNotTouch 0
-[$block findNet spare_g2_low] setDoNotTouch 0
+[spares_tie_net $name] setDoNotTouch 0
 odb::dbInst_destroy $gate

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 # expect: spares placement: 1 of
 
+source [file join [file dirname [info script]] spares_pick.tcl]
 set block [ord::get_db_block]
 
-[$block findInst spare_g3_flop] setPlacementStatus PLACED
+[$block findInst [spares_pick flop]] setPlacementStatus PLACED

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------
 # expect: spares outputs: [1-9][0-9]* of
 
+source [file join [file dirname [info script]] spares_pick.tcl]
 set block [ord::get_db_block]
 
 # The output joins the net that a function flip-flop's data pin reads
@@ -13,7 +14,7 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm D] getNet]
   if {$net ne "NULL"} break
 }
-set nand [$block findInst spare_g0_nand2]
+set nand [$block findInst [spares_pick nand2]]
 $nand setDoNotTouch 0
 set output [$nand findITerm Y]
 $output disconnect
