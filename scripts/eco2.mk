@@ -121,4 +121,105 @@ $(ECO2_PD)/final.gds: $(ECO2_PD)/final.def flow/stream.py
 	  || { tail -20 $(ECO2_PD)/logs/stream.log; exit 1; }
 	@tail -1 $(ECO2_PD)/logs/stream.log
 
+# ======================================================================
+# Records of the change
+# ======================================================================
+
+# The GDS layers whose shapes differ from release 2.0's, and the clock
+# leaf that the new flip-flop joined, before and after, at SS and FF
+ECO2_LEAF := clknet_leaf_373_core_clk
+
+.PHONY: eco2-layers eco2-leaf
+
+eco2-layers: $(ECO2_PD)/reports/eco2_layers.txt
+	@cat $<
+
+$(ECO2_PD)/reports/eco2_layers.txt: $(ECO2_PD)/final.gds $(REV2_PD)/final.gds scripts/gds_layer_diff.py
+	@$(KLAYOUT) -zz -r scripts/gds_layer_diff.py -rd before=$(REV2_PD)/final.gds -rd after=$(ECO2_PD)/final.gds \
+	  -rd layer_names=$(ASAP7_DIR)/KLayout/asap7.lyp -rd report=$@
+
+ECO2_LEAF_REPORTS := $(foreach layout,before after,$(foreach corner,SS FF,$(ECO2_PD)/reports/leaf_$(layout)_$(corner).txt))
+
+eco2-leaf: $(ECO2_LEAF_REPORTS)
+	@grep -h "^load\|^worst" $^
+
+$(ECO2_PD)/reports/leaf_before_%.txt: $(REV2_PD)/9_final.odb scripts/clock_leaf.tcl
+	@CHECK_DB=$< LEAF_CORNER=$* LEAF_NET=$(ECO2_LEAF) LEAF_REPORT=$@ \
+	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_leaf.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
+
+$(ECO2_PD)/reports/leaf_after_%.txt: $(ECO2_PD)/9_final.odb scripts/clock_leaf.tcl
+	@CHECK_DB=$< LEAF_CORNER=$* LEAF_NET=$(ECO2_LEAF) LEAF_REPORT=$@ \
+	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_leaf.tcl > $(@:.txt=.log) 2>&1 || { tail -5 $(@:.txt=.log); exit 1; }
+
+# The sign-off's drc judges 92 of its 456 windows in a draw. The wires
+# of the changed nets are held against the windows of the whole run's
+# draw and of further seeds, and a wire that no draw judged is listed as
+# unchecked.
+ECO2_DRC_SEEDS := 1 2 3 4
+ECO2_DRC_DRAWS := default=$(ECO2_SIGNOFF_DIR)/drc $(foreach seed,$(ECO2_DRC_SEEDS),seed$(seed)=$(ECO2_DIR)/drc/seed$(seed)/drc)
+
+.PHONY: eco2-drc-cover
+
+eco2-drc-cover: $(ECO2_PD)/final.gds
+	$(call need,$(ECO2_SIGNOFF_DIR)/drc)
+	@status=0; \
+	for seed in $(ECO2_DRC_SEEDS); do \
+	  signoff run $(ECO2_CONFIG) --only drc --seed $$seed --out $(ECO2_DIR)/drc/seed$$seed \
+	    > $(ECO2_DIR)/drc/seed$$seed.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) +drc" $(ECO2_DIR)/drc/seed$$seed.log | sed "s/^/seed $$seed: /"; \
+	done; \
+	$(KLAYOUT) -zz -r scripts/drc_window_cover.py -rd gds=$(ECO2_PD)/final.gds -rd nets=$(ECO2_PD)/changed_nets.txt \
+	  -rd draws="$(ECO2_DRC_DRAWS)" -rd report=$(ECO2_PD)/reports/eco2_drc_windows.txt || status=1; \
+	exit $$status
+
+# ======================================================================
+# Own checks and views of the ECO layout
+# ======================================================================
+
+# The release targets run again on the ECO layout, each in folders of its
+# own, with the ECO's scan chains and its list of used spare cells. One
+# of the 49 spare flip-flops is used, so 48 stay apart from the chains.
+ECO2_CONFIG      := signoff/balloch_txas_eco2.toml
+ECO2_SIGNOFF_DIR := build/signoff/balloch_txas_eco2
+ECO2_USED        := $(ECO2_PD)/spares_used.tsv
+ECO2_SPARES_LEFT := 48
+ECO2_LAYOUT_VARS := CHECK_DB=$(ECO2_PD)/9_final.odb CHECK_NETLIST=$(ECO2_PD)/final.v \
+                    CHECK_CHAINS=$(ECO2_PD)/scan_chains.tsv FINAL_GDS=$(ECO2_PD)/final.gds \
+                    CHECKS_DIR=$(ECO2_DIR)/checks VIEWS_DIR=$(ECO2_DIR)/views ECO2_LAYOUT=1
+ECO2_SPARE_VARS  := CHECK_DB=$(ECO2_PD)/9_final.odb SPARE_GROUPS=$(REV2_SPARES) SPARE_USED=$(ECO2_USED) \
+                    SPARES_DIR=$(ECO2_DIR)/checks/spares
+
+.PHONY: eco2-checks eco2-fourstate eco2-views eco2-checks-fail-cases eco2-floorplan
+
+eco2-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory checks $(ECO2_LAYOUT_VARS) || status=1; \
+	echo "== check-spares"; \
+	$(MAKE) --no-print-directory check-spares $(ECO2_SPARE_VARS) || status=1; \
+	exit $$status
+
+eco2-fourstate: $(ECO2_DESIGN)
+	@$(MAKE) --no-print-directory fourstate CHECKS_DIR=$(ECO2_DIR)/checks RTL_FILES="$(ECO2_RTL_FILES)"
+
+eco2-views:
+	@$(MAKE) --no-print-directory views $(ECO2_LAYOUT_VARS) SPARE_USED=$(ECO2_USED) \
+	  EXTRA_VIEW_FILES=$(ECO2_DIR)/views/balloch_txas_spares.txt
+
+# make views builds release 2.1's views beside those of 1.0, 1.1 and 2.0
+ifeq ($(ECO1_LAYOUT)$(REV2_LAYOUT)$(ECO2_LAYOUT),)
+views: eco2-views
+endif
+
+eco2-checks-fail-cases:
+	@status=0; \
+	$(MAKE) --no-print-directory checks-fail-cases PD_DIR=$(ECO2_PD) $(ECO2_LAYOUT_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-spares-cases $(ECO2_SPARE_VARS) || status=1; \
+	exit $$status
+
+# The final layout against the floorplan and scan targets, with the used
+# spare flip-flop on its chain and the 48 others counted apart
+eco2-floorplan: $(ECO2_PD)/9_final.odb
+	@CHECK_DB=$(ECO2_PD)/9_final.odb CHECK_SPARE_FLOPS=$(ECO2_SPARES_LEFT) CHECK_SPARE_USED=$(ECO2_USED) \
+	  $(PNR) -exit scripts/check_floorplan.tcl 2>&1 | grep -E "^(PASS|FAIL|Error|floorplan check)"; exit $${PIPESTATUS[0]}
+
 .DEFAULT_GOAL := $(eco2_default_goal)
