@@ -216,11 +216,13 @@ CI_DIR := build/ci
 # the placed netlist against the RTL, the early sign-off on the placed
 # layout, the floorplan and scan check, the four-state run and the bench's
 # seeded faults, then the function checks of release 1.1's patched copy
-# and its bench cases, and release 2.0's function checks, its flow through
+# and its bench cases, release 2.0's function checks, its flow through
 # placement with the early sign-off, the floorplan and scan check and the
-# proof of its placed netlist
+# proof of its placed netlist, and release 2.1's function checks and
+# bench cases
 ci: ci-signoff place ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate bench-fail-cases \
-    ci-eco1 eco1-bench-fail-cases ci-rev2 rev2-early rev2-floorplan rev2-equivalence
+    ci-eco1 eco1-bench-fail-cases ci-rev2 rev2-early rev2-floorplan rev2-equivalence \
+    ci-eco2 eco2-bench-fail-cases
 
 ci-signoff:
 	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
@@ -242,6 +244,9 @@ CI_ECO1_CHECKS ?= lock,design,bench
 ci-rev2: eco1-src
 	signoff run signoff/balloch_txas_rev2.toml --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/rev2
 
+ci-eco2: eco2-src
+	signoff run signoff/balloch_txas_eco2.toml --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/eco2
+
 # ======================================================================
 # Sign-off
 # ======================================================================
@@ -251,13 +256,16 @@ SIGNOFF_DIR := build/signoff/balloch_txas
 .PHONY: signoff
 
 # Release 1.0 from synthesis to GDS with its repair ECO, release 1.1's
-# reference netlist and ECO on that layout, and release 2.0's new layout
-# of release 1.1. Each then gets the sign-off command with the release
-# bars, the project's own measurements and their failing cases; 1.0 and
-# 2.0 also their closure reports, 1.1 its bench cases, 2.0 its spare-cell
-# check and its floorplan and scan check. Any failure fails the target,
-# after all have run.
-signoff: final eco1-synth eco1-final rev2-final
+# reference netlist and ECO on that layout, release 2.0's new layout of
+# release 1.1, and release 2.1's reference netlist and metal-only ECO on
+# release 2.0. Each then gets the sign-off command with the release bars,
+# the project's own measurements and their failing cases; 1.0 and 2.0
+# also their closure reports, 1.1 and 2.1 their bench cases, 2.0 and 2.1
+# the spare-cell check and the floorplan and scan check, and 2.1 the
+# records of its layers, clock leaf and DRC windows. The hashes of every
+# release's layout and views close the run. Any failure fails the
+# target, after all have run.
+signoff: final eco1-synth eco1-final rev2-final eco2-synth eco2-final
 	@status=0; \
 	signoff run signoff/balloch_txas.toml --release --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k checks fourstate closure-reports \
@@ -268,7 +276,30 @@ signoff: final eco1-synth eco1-final rev2-final
 	signoff run $(REV2_CONFIG) --release --out $(REV2_SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k rev2-checks rev2-fourstate rev2-floorplan rev2-floorplan-cases \
 	  rev2-closure-reports rev2-checks-fail-cases rev2-repair-buffers-cases || status=1; \
+	signoff run $(ECO2_CONFIG) --release --out $(ECO2_SIGNOFF_DIR) || status=1; \
+	$(MAKE) --no-print-directory -k eco2-checks eco2-fourstate eco2-floorplan eco2-checks-fail-cases \
+	  eco2-bench-fail-cases eco2-layers eco2-leaf eco2-drc-cover || status=1; \
 	exit $$status
+
+# First 16 hex digits of each release's final DEF and GDS and of its
+# netlist, slow Liberty and LEF views, as the run records list them.
+# The views come from make views; a file not built is named so.
+RELEASE_FOLDERS = 1.0:$(PD_DIR):build/views 1.1:$(ECO1_PD):$(ECO1_DIR)/views \
+                   2.0:$(REV2_PD):$(REV2_DIR)/views 2.1:$(ECO2_PD):$(ECO2_DIR)/views
+
+.PHONY: release-hashes
+
+release-hashes:
+	@printf "%-8s %-18s %-18s %-18s %-18s %-18s\n" Release final.def final.gds final.v "SS Liberty" LEF
+	@for item in $(RELEASE_FOLDERS); do \
+	  IFS=: read release layout views <<< "$$item"; \
+	  line=$$(printf "%-8s" $$release); \
+	  for file in $$layout/final.def $$layout/final.gds $$layout/final.v $$views/balloch_txas_SS.lib $$views/balloch_txas.lef; do \
+	    if [ -f $$file ]; then line="$$line $$(printf '%-18s' $$(sha256sum $$file | cut -c1-16))"; \
+	    else line="$$line $$(printf '%-18s' 'not built')"; fi; \
+	  done; \
+	  echo "$$line"; \
+	done
 
 # ======================================================================
 # Housekeeping
@@ -300,3 +331,4 @@ include scripts/rev2.mk
 
 # The metal-only ECO on release 2.0's final layout
 include scripts/eco2.mk
+include scripts/eco2_bench.mk
