@@ -22,7 +22,9 @@ specification. Rows E1 to E10 are the hazards that release 1.1's change
 meets (specification, section 12): E1 to E4 were found by a review of the
 change before it was made, and E5 to E10 while it was made. Rows N1 to
 N13 are those of release 2.0's new layout: N1 to N7 were found by a review
-of the change before it was made, and N8 to N13 by its trials.
+of the change before it was made, and N8 to N13 by its trials. Rows G1 to
+G12 are those of release 2.1's metal-only ECO: G1 to G4 were found by a
+review of the change before it was made, and G5 to G12 while it was made.
 
 ====  ======================================  ========  ======================================  ==========================
 #     Failing case                            Severity  Fix                                     Test or run
@@ -257,6 +259,58 @@ N13   Design repair buffers nets that         minor     Sizing aims at 64 ps, an
       because it keeps a margin for                     repair.
       routing, and sizes weak drivers down
       again.
+G1    Taking a spare flip-flop leaves the     serious   On release 2.1 the 25 um reach binds    spare-cell check on 2.1,
+      flip-flops around its group farther               to the groups as places, which keep     reach figure (2 of 12,105
+      than 25 um from an unused spare                   their gates. The reach to unused spare  flip-flops beyond 25 um,
+      flip-flop, so a reach target on                   flip-flops is reported as a figure      worst 29.97 um), run 015
+      unused flip-flops cannot hold.                    with its list, and is no target.
+G2    The spare-cell check's failing cases    serious   The ECO stage writes the list of the    ``make eco2-checks-fail-
+      spoil fixed cells (``spare_g0_nand2``,            cells that it used. The check reads     cases``, 14 cases,
+      ``spare_g1_flop``, ``spare_g2_aoi22``,            it, holds every other spare to its      among them
+      ``spare_g3_flop``) that the change may            tie, and its cases take their cells     ``spares_used_not_listed``,
+      use, and a check that finds used                  from those still spare.                 run 015
+      cells from the wiring passes a
+      miswired spare.
+G3    The interface row on a MAC write        serious   The row is restated: a VF with the      bench phase of release
+      against a group-SA lookup (a spoof                bit set passes the spoof check on       2.1 in ``+test=race``
+      drop on either side) is false for a               either side of the write.
+      VF with the bit set.
+G4    The order of a policy write against a   minor     The specification refers to the         bench phase of release
+      lookup belongs to the interface's                 interface's row "Table write and a      2.1, bit set and cleared
+      section 4, and a second statement in              lookup of the same entry" for the bit   between frames in
+      the specification's section 2.9 could             as for the other policy bits.           mid-traffic
+      disagree with it.
+G5    The router moves the neighbours of the  serious   The changed nets are routed in a        ECO final stage's own
+      nets that it routes, so an ECO route              scratch session that holds every        comparison (52,016 nets
+      changes wires that the change does not            other net as special wiring, and only   equal), sign-off
+      touch (three in release 1.1).                     their new wires are written into the    ``frozen``
+                                                        patched layout.                         ``nets_rerouted`` 8
+G6    A net that loses a pin loses all its    serious   Such a net is cut only where its wires  ``make eco2-layers``, run
+      wires, and its old shapes above the               lie within M2 to M4: the hit tree is    014 trials
+      change's layers then change masks                 cut ahead of its buffer, not at the
+      too (M5 to M7 in the first trial).                select.
+G7    Routing the clock leaf again on M2 to   serious   A net that only gains a pin keeps its   ``make eco2-leaf`` (skew
+      M4 takes its M5 wires down, and a                 wires, and the router adds the          1.4 ps before, 1.7 ps
+      rerouted leaf changes its skew.                   branch.                                 after at SS), run 014
+G8    The spare tie nets are dont_touch,      minor     The ECO clears dont_touch on the tie    ECO patch stage
+      and the database refuses to move a                net and the used cells, moves the
+      pin off them.                                     pins, and sets it again on the net.
+G9    The new register is a spare cell by     serious   None needed: ``equiv`` and ``rtl``      sign-off ``equiv``,
+      name (``spare_g3_flop``), not the                 match it to the reference's             ``rtl``, ``gatesim``,
+      reference's                                       register by function.                   run 014
+      ``entry_spoof_check_off``.
+G10   The floorplan and scan check counted    minor     Fill is left out of the placed          ``make eco2-floorplan``
+      fill as placement on a final layout               utilization. Used spare flip-flops      (48 apart, 16 chains
+      (92.4% against 62%) and every spare               count with the chains.                  whole)
+      flip-flop as one off the chains.
+G11   A flip-flop taken onto a chain          minor     The ECO writes the chain list with      scan shift simulation
+      lengthens it, and the scan shift                  the flip-flop after its link, and the   on 2.1, 16 chains
+      simulation reads the chain lengths                2.1 checks read that list.
+      from the layout's list.
+G12   DRC judges 92 of 456 windows in a       minor     The windows over the changed wires      ``make eco2-drc-cover``,
+      draw, so the changed wires may lie in             are counted for the default draw and    run 015
+      no judged window.                                 four more seeds, and a wire in none is
+                                                        listed as unchecked.
 ====  ======================================  ========  ======================================  ==========================
 
 The last column names the run or report that covers each row. Whether each

@@ -873,11 +873,23 @@ Scan shift simulation                         every chain shifts
 Four-state simulation                         no control output is unknown after reset
 Abstract check                                the LEF abstract matches the outline and pin
                                               edges, and every signal pin is reachable
-Spare-cell check, release 2.0                 every flip-flop of the function and every row
+Spare-cell check, releases 2.0 and 2.1        every flip-flop of the function and every row
                                               outside the macro channels within 25 um of a
                                               spare group, spare cells at most 3% of the
-                                              standard-cell area, groups whole and tied
+                                              standard-cell area, groups whole and tied;
+                                              on 2.1 the cells on the ECO's list wired into
+                                              the function and every other spare still tied
+Changed layers of release 2.1                 the GDS layers whose shapes differ from
+                                              release 2.0's, with the count of shapes
+Clock leaf of release 2.1                     load, slew at every pin and skew of the sinks
+                                              of the leaf that the new flip-flop joined,
+                                              before and after, at SS and FF
+DRC windows of release 2.1                    which draws of the sign-off's DRC judged the
+                                              wires of the changed nets
 ============================================  ==============================================
+
+The layer, clock leaf and window scripts report figures and fail only when
+they cannot run.
 
 12 Changes after release
 ========================
@@ -902,6 +914,12 @@ any signal layer (an all-layer ECO). The supply straps on M8 and M9 are
 never touched. Each ECO has its own sign-off configuration with the
 released limits, a frozen table against its start database and bounds of
 its own on cells added, cells moved and nets routed again.
+
+From release 2.0 the layout holds spare cells, and an ECO on it is made
+in the metal layers alone. It starts from the final, filled layout, uses
+only spare cells, adds, removes, resizes and moves none, and changes
+only the wires of the nets whose pins it moves (section 12.5). Its
+frozen table then keeps the base layers too.
 
 12.2 Releases
 -------------
@@ -1032,4 +1050,42 @@ such select, because ``check_spoof_pass`` loads only in the cycle after a
 lookup read, when the flip-flop holds that read's bit. The register then
 maps onto a spare scan flip-flop with nothing in front of its D pin, and
 the ninth term onto one spare two-input gate.
+
+The change is made on release 2.0's final, filled layout. No cell is
+added, removed, resized or moved, and the fill stays, so only wires and
+vias change. The ECO stage reads the reference netlist, checks that the
+new register loads policy read bit 50 and that its inverted output joins
+the AND of the eight inverted way hits in front of ``check_spoof_pass``,
+and checks the same structure in the released layout. It then takes the
+flip-flop and the AND2 of the spare group with the least wire to the
+nets that they join (``spare_g3``) and moves ten pins:
+
+============================  ================================  ================================
+Pin                           Before                            After
+============================  ================================  ================================
+``spare_g3_flop/D``           group tie                         policy SRAM ``rd_out[50]``
+``spare_g3_flop/CLK``         group tie                         nearest ungated ``core_clk`` leaf
+``spare_g3_flop/SE``          group tie                         nearest scan enable net
+``spare_g3_flop/SI``          group tie                         chain, after ``entry_mac_hit[0]``
+``spare_g3_flop/QN``          open                              AND2 and ``mac_we[1]/SI``
+``mac_we[1]/SI``              ``entry_mac_hit[0]/QN``           new flip-flop's QN
+``spare_g3_and2/A``           group tie                         AND of the inverted hits
+``spare_g3_and2/B``           group tie                         new flip-flop's QN
+``spare_g3_and2/Y``           open                              the hit tree's buffer
+Hit tree buffer input         AND of the inverted hits          AND2 output
+============================  ================================  ================================
+
+The new flip-flop is a register of the function like its neighbours. Its
+clock joins the nearest leaf of the ungated ``core_clk`` branch that clocks
+the entry stage, and it stands on chain 0, one element longer, so the
+block stays full scan. Only the nets whose pins change are routed again.
+A net that only gains a pin (the clock leaf and the scan enable net) keeps
+its wires, and the router adds the new branch. The router moves the
+neighbours of the nets that it routes, so the routing runs in a scratch
+session in which every other net is held as special wiring, and the new
+wires are then written into the patched layout. Every other net keeps
+its wires exactly. The changed nets are routed on M2 to M4, the lowest
+range that reaches the policy SRAM's pins on M4, so that few masks
+change. The spare-cell check reads the used cells from the ECO's list,
+and the 48 spare groups left still hold a tied flip-flop each.
 
