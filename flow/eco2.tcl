@@ -355,26 +355,35 @@ note "Changed nets route on $layer_range and must lie there before the change"
 # Cut and spare group
 # ======================================================================
 
-# The AND2 can go in at any net from the top of the hit tree through its
-# buffers to the select. Each such net with one load and its wires in
-# range is a candidate, cut at its load pin.
-set cuts {}
-set load_pin $select_pin
-while 1 {
+# The AND2 can go in at any net of the cone behind the select's input,
+# since the inverted term may join the AND of the inverted hits anywhere.
+# A candidate has one load, a buffer for driver, so that it can drive
+# the longer wire, and its wires in range. It is cut at its load pin.
+proc cut_candidates {load_pin} {
   set net [$load_pin getNet]
   set driver [net_driver_iterm $net]
   if {$driver eq "NULL"} {
     fail "[$net getName] on the hit path has no driver"
   }
-  if {[llength [$net getITerms]] == 2 && [in_range $net]} {
-    lappend cuts [list $load_pin $driver]
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set found {}
+  if {[llength [$net getITerms]] == 2 && [string match BUF* $master] && [in_range $net]} {
+    lappend found [list $load_pin $driver]
   }
-  set master [[[$driver getInst] getMaster] getName]
-  if {![string match BUF* $master]} break
-  set load_pin [[$driver getInst] findITerm A]
+  if {[regexp {^(BUF|AND)} $master]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        lappend found {*}[cut_candidates $iterm]
+      }
+    }
+  }
+  return $found
 }
+
+set cuts [cut_candidates $select_pin]
 if {![llength $cuts]} {
-  fail "no net between the hit tree and [iterm_name $select_pin] lies within $layer_range"
+  fail "no buffered net behind [iterm_name $select_pin] lies within $layer_range"
 }
 
 # The flip-flop and the AND2 come from one group: the pair of group and

@@ -230,3 +230,54 @@ close $out
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 source constraints/balloch_txas_func.sdc
 stage_reports final
+
+# A slew, capacitance or fanout miss on a pin of a changed net stops the
+# stage, since the change must meet the released limits
+set in [open $build_dir/reports/final_design_rules.txt]
+set misses {}
+foreach line [split [read $in] "\n"] {
+  if {![regexp {^(\S+)/\S+\s+.*VIOLATED} $line -> inst]} continue
+  foreach name $changed {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[[$iterm getInst] getName] eq $inst} {
+        lappend misses [string trim $line]
+      }
+    }
+  }
+}
+close $in
+if {[llength $misses]} {
+  error "[llength $misses] design rule misses on the changed nets, first: [lindex $misses 0]"
+}
+
+# Paths through the cells that the change took, setup at the slow corner
+# and hold at both: into and out of each flip-flop, through each gate
+proc path_slack {args} {
+  with_output_to_variable text {report_checks {*}$args -digits 1}
+  if {![regexp {([-0-9.]+)\s+slack} $text -> slack]} {
+    return "none"
+  }
+  return $slack
+}
+
+set out [open $build_dir/reports/eco2_paths.txt w]
+puts $out [format "%-32s %10s %10s %10s" Path "Setup SS" "Hold SS" "Hold FF"]
+set in [open $build_dir/spares_used.tsv]
+foreach line [split [read $in] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set name [lindex [split $line "\t"] 0]
+  set inst [$block findInst $name]
+  if {[$inst findITerm CLK] ne "NULL"} {
+    set specs [list "-to $name/D" [list -to $name/D] "-from $name" [list -from [get_cells $name]]]
+  } else {
+    set specs [list "-through $name/Y" [list -through $name/Y]]
+  }
+  foreach {label spec} $specs {
+    puts $out [format "%-32s %10s %10s %10s" $label \
+      [path_slack {*}$spec -path_delay max -corner slow] \
+      [path_slack {*}$spec -path_delay min -corner slow] \
+      [path_slack {*}$spec -path_delay min -corner fast]]
+  }
+}
+close $in
+close $out
