@@ -29,6 +29,21 @@ balloch_txas_eco1,setup_slack_ns,0.078518
 balloch_txas_eco1,synth_cells,39201
 balloch_txas_eco1,timed_endpoints,63363
 balloch_txas_eco1,wire_length_um,450932
+balloch_txas_eco2,bench_beats_per_cycle,1
+balloch_txas_eco2,bench_latency_cycles,11
+balloch_txas_eco2,cell_area_um2,9325.3
+balloch_txas_eco2,core_area_um2,42334.5
+balloch_txas_eco2,die_area_um2,43233.8
+balloch_txas_eco2,excepted_endpoints,3518
+balloch_txas_eco2,exceptions,21
+balloch_txas_eco2,hold_slack_ns,0.007649
+balloch_txas_eco2,max_delays_ns,15
+balloch_txas_eco2,period_ns,1
+balloch_txas_eco2,power_mw,99.9547
+balloch_txas_eco2,setup_slack_ns,0.109827
+balloch_txas_eco2,synth_cells,39304
+balloch_txas_eco2,timed_endpoints,63368
+balloch_txas_eco2,wire_length_um,486640
 balloch_txas_rev2,bench_beats_per_cycle,1
 balloch_txas_rev2,bench_latency_cycles,11
 balloch_txas_rev2,cell_area_um2,9325.3
