@@ -23,8 +23,8 @@ meets (specification, section 12): E1 to E4 were found by a review of the
 change before it was made, and E5 to E10 while it was made. Rows N1 to
 N13 are those of release 2.0's new layout: N1 to N7 were found by a review
 of the change before it was made, and N8 to N13 by its trials. Rows G1 to
-G12 are those of release 2.1's metal-only ECO: G1 to G4 were found by a
-review of the change before it was made, and G5 to G12 while it was made.
+G13 are those of release 2.1's metal-only ECO: G1 to G4 were found by a
+review of the change before it was made, and G5 to G13 while it was made.
 
 ====  ======================================  ========  ======================================  ==========================
 #     Failing case                            Severity  Fix                                     Test or run
@@ -287,8 +287,8 @@ G5    The router moves the neighbours of the  serious   The changed nets are rou
                                                         patched layout.                         ``nets_rerouted`` 8
 G6    A net that loses a pin loses all its    serious   Such a net is cut only where its wires  ``make eco2-layers``, run
       wires, and its old shapes above the               lie within M2 to M4: the hit tree is    014 trials
-      change's layers then change masks                 cut ahead of its buffer, not at the
-      too (M5 to M7 in the first trial).                select.
+      change's layers then change masks                 cut on way 0's buffered hit, not at
+      too (M5 to M7 in the first trial).                the select.
 G7    Routing the clock leaf again on M2 to   serious   A net that only gains a pin keeps its   ``make eco2-leaf`` (skew
       M4 takes its M5 wires down, and a                 wires, and the router adds the          1.4 ps before, 1.7 ps
       rerouted leaf changes its skew.                   branch.                                 after at SS), run 014
@@ -311,6 +311,10 @@ G12   DRC judges 92 of 456 windows in a       minor     The windows over the cha
       draw, so the changed wires may lie in             are counted for the default draw and    run 015
       no judged window.                                 four more seeds, and a wire in none is
                                                         listed as unchecked.
+G13   Cut at the hit tree's AND5 output,      serious   The cut goes only on a net that a       ECO final stage's design
+      the weak AND5 drives 38 um to the                 buffer drives, and the final stage      rule check, sign-off
+      spare AND2 and misses the transition              fails on a design rule miss on a        ``electrical``, run 014
+      limit (91 ps against 80 ps at SS).                changed net.
 ====  ======================================  ========  ======================================  ==========================
 
 The last column names the run or report that covers each row. Whether each

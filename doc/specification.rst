@@ -1058,7 +1058,9 @@ new register loads policy read bit 50 and that its inverted output joins
 the AND of the eight inverted way hits in front of ``check_spoof_pass``,
 and checks the same structure in the released layout. It then takes the
 flip-flop and the AND2 of the spare group with the least wire to the
-nets that they join (``spare_g3``) and moves ten pins:
+nets that they join (``spare_g3``). The AND2 goes in on a net of the
+hit tree that a buffer drives, so that the longer wire meets the slew
+limit, and the stage moves ten pins:
 
 ============================  ================================  ================================
 Pin                           Before                            After
@@ -1069,10 +1071,10 @@ Pin                           Before                            After
 ``spare_g3_flop/SI``          group tie                         chain, after ``entry_mac_hit[0]``
 ``spare_g3_flop/QN``          open                              AND2 and ``mac_we[1]/SI``
 ``mac_we[1]/SI``              ``entry_mac_hit[0]/QN``           new flip-flop's QN
-``spare_g3_and2/A``           group tie                         AND of the inverted hits
+``spare_g3_and2/A``           group tie                         way 0's inverted hit, buffered
 ``spare_g3_and2/B``           group tie                         new flip-flop's QN
-``spare_g3_and2/Y``           open                              the hit tree's buffer
-Hit tree buffer input         AND of the inverted hits          AND2 output
+``spare_g3_and2/Y``           open                              input E of the hit tree's AND5
+Input E of the AND5           way 0's inverted hit, buffered    AND2 output
 ============================  ================================  ================================
 
 The new flip-flop is a register of the function like its neighbours. Its

@@ -4,38 +4,28 @@
 # ----------------------------------------------------------------------
 
 # Run as: klayout -zz -r scripts/drc_window_cover.py -rd gds=FINAL.gds
-#   -rd nets=changed_nets.txt -rd draws="NAME=DRC_FOLDER ..." -rd report=FILE
-# Each draw of the sign-off's drc clips windows out of the GDS into
-# windowN.gds. A window's box is taken as the box of its V1 shapes, since
-# the vias lie spread over the whole window and clipped shapes reach
-# beyond it. The wires of the changed nets are the top cell's shapes that
-# carry one of their names. A wire that no window of any draw touches is
-# unchecked.
+#   -rd before=START.gds -rd nets=changed_nets.txt -rd draws="NAME=DRC_FOLDER ..." -rd report=FILE
+# The sign-off's drc cuts the die into a grid of windows of at most 10 um
+# a side (24 by 19 here, 456 windows) and judges some of them in a draw,
+# each clipped into windowN.gds. A judged window is placed on the grid
+# where the box of its vias (V1 to V6) overlaps most, since vias lie
+# spread over the whole window and clipped wires reach beyond it. A
+# window without a via (over a macro or the notch) holds no wire of a
+# changed net, which ends on cell pins, and is only counted. The new
+# wires of the changed nets are the top cell's shapes that carry one of
+# their names and are not in the start layout. Every window that holds
+# such a wire is listed with the draws that judged it, and one that no
+# draw judged is unchecked. Errors raise, since klayout ends a script
+# that calls sys.exit with status 0.
 
 import glob
+import math
 import os
-import sys
 
 import pya
 
-VIA1 = (21, 0)
-
-
-def window_boxes(folder):
-    boxes = []
-    paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
-    if not paths:
-        sys.exit(f"drc_window_cover: {folder} holds no window*.gds")
-    for path in paths:
-        layout = pya.Layout()
-        layout.read(path)
-        index = layout.find_layer(pya.LayerInfo(*VIA1))
-        box = layout.top_cell().dbbox_per_layer(index) if index is not None else pya.DBox()
-        if box.empty():
-            sys.exit(f"drc_window_cover: {path} has no V1 shape to give its box")
-        boxes.append((os.path.basename(path)[:-4], box))
-    return boxes
-
+VIAS = [(21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0)]
+WINDOW_UM = 10.0
 
 with open(nets) as handle:
     changed = {line.strip() for line in handle if line.strip()}
@@ -43,39 +33,101 @@ with open(nets) as handle:
 layout = pya.Layout()
 layout.read(gds)
 top = layout.top_cell()
-wires = []
+die = top.dbbox()
+columns = math.ceil(die.width() / WINDOW_UM - 1e-9)
+rows = math.ceil(die.height() / WINDOW_UM - 1e-9)
+pitch_x = die.width() / columns
+pitch_y = die.height() / rows
+
+
+def window_of(x, y):
+    column = min(columns - 1, max(0, int((x - die.left) / pitch_x)))
+    row = min(rows - 1, max(0, int((y - die.bottom) / pitch_y)))
+    return column, row
+
+
+def grid_box(window):
+    column, row = window
+    return pya.DBox(die.left + column * pitch_x, die.bottom + row * pitch_y,
+                    die.left + (column + 1) * pitch_x, die.bottom + (row + 1) * pitch_y)
+
+
+def windows_over(box):
+    first = window_of(box.left, box.bottom)
+    last = window_of(box.right, box.top)
+    return {(column, row) for column in range(first[0], last[0] + 1) for row in range(first[1], last[1] + 1)}
+
+
+def judged_windows(folder):
+    judged = set()
+    empty = 0
+    paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+    if not paths:
+        raise RuntimeError(f"drc_window_cover: {folder} holds no window*.gds")
+    for path in paths:
+        window = pya.Layout()
+        window.read(path)
+        box = pya.DBox()
+        for layer in VIAS:
+            index = window.find_layer(pya.LayerInfo(*layer))
+            if index is not None:
+                box += window.top_cell().dbbox_per_layer(index)
+        if box.empty():
+            empty += 1
+            continue
+        judged.add(max(windows_over(box), key=lambda place: (grid_box(place) & box).area()))
+    if len(judged) + empty != len(paths):
+        raise RuntimeError(f"drc_window_cover: the {len(paths)} windows of {folder} fall on {len(judged)} grid places")
+    return judged, empty
+
+
+# Wires that the changed nets already had in the start layout are not new
+old = set()
+start = pya.Layout()
+start.read(before)
+for index in start.layer_indexes():
+    info = start.get_info(index)
+    for shape in start.top_cell().shapes(index).each():
+        if shape.property(1) in changed:
+            old.add((info.layer, info.datatype, str(shape)))
+
+wired = {}
+shapes = 0
 for index in layout.layer_indexes():
     info = layout.get_info(index)
     for shape in top.shapes(index).each():
-        net = shape.property(1)
-        if net in changed:
-            wires.append((net, f"{info.layer}/{info.datatype}", shape.dbbox()))
-if not wires:
-    sys.exit(f"drc_window_cover: no shape of {gds} carries a changed net's name")
+        if shape.property(1) in changed and (info.layer, info.datatype, str(shape)) not in old:
+            shapes += 1
+            for window in windows_over(shape.dbbox()):
+                wired.setdefault(window, set()).add(shape.property(1))
+if not wired:
+    raise RuntimeError(f"drc_window_cover: no new shape of {gds} carries a changed net's name")
 
 draw_list = []
 for item in draws.split():
     name, folder = item.split("=", 1)
-    draw_list.append((name, window_boxes(folder)))
+    judged, empty = judged_windows(folder)
+    draw_list.append((name, judged, empty))
 
-rows = []
 unchecked = []
-for net, layer, box in wires:
-    judged = []
-    for name, boxes in draw_list:
-        hits = [window for window, window_box in boxes if window_box.overlaps(box) or window_box.touches(box)]
-        if hits:
-            judged.append(f"{name}:{'+'.join(hits)}")
-    rows.append((net, layer, box, judged))
-    if not judged:
-        unchecked.append((net, layer, box))
-
 with open(report, "w") as out:
     out.write(f"# Generated by scripts/drc_window_cover.py from {gds}\n")
-    out.write(f"Draws: {' '.join(name for name, _ in draw_list)}, {sum(len(b) for _, b in draw_list)} windows in all\n")
-    out.write(f"{len(wires)} wire shapes of {len(changed)} changed nets, {len(wires) - len(unchecked)} in a judged window, "
-              f"{len(unchecked)} in none\n\n")
-    for net, layer, box, judged in rows:
-        out.write(f"{net:28s} {layer:7s} ({box.left:.2f}, {box.bottom:.2f}) to ({box.right:.2f}, {box.top:.2f})  "
-                  f"{' '.join(judged) if judged else 'unchecked'}\n")
-print(f"drc_window_cover: {len(wires) - len(unchecked)} of {len(wires)} changed wire shapes in a judged window, report in {report}")
+    out.write(f"Grid: {columns} by {rows} windows of {pitch_x:.3f} by {pitch_y:.3f} um, {columns * rows} in all\n")
+    for name, judged, empty in draw_list:
+        out.write(f"Draw {name}: {len(judged) + empty} windows judged, {empty} of them without a via, "
+                  f"which hold no changed wire\n")
+    out.write(f"{shapes} new wire shapes of {len(changed)} changed nets lie in {len(wired)} windows\n\n")
+    out.write(f"{'Window':10s} {'Box um':34s} {'Judged by':24s} Nets\n")
+    for window in sorted(wired):
+        column, row = window
+        box = f"({die.left + column * pitch_x:.2f}, {die.bottom + row * pitch_y:.2f}) to " \
+              f"({die.left + (column + 1) * pitch_x:.2f}, {die.bottom + (row + 1) * pitch_y:.2f})"
+        judges = [name for name, judged, empty in draw_list if window in judged]
+        if not judges:
+            unchecked.append(window)
+        out.write(f"{column:>3d},{row:<6d} {box:34s} {(' '.join(judges) or 'unchecked'):24s} "
+                  f"{' '.join(sorted(wired[window]))}\n")
+    out.write(f"\n{len(wired) - len(unchecked)} of {len(wired)} windows judged by some draw, "
+              f"{len(unchecked)} unchecked\n")
+print(f"drc_window_cover: {len(wired) - len(unchecked)} of {len(wired)} windows with changed wires judged, "
+      f"report in {report}")

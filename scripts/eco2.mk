@@ -168,7 +168,7 @@ eco2-drc-cover: $(ECO2_PD)/final.gds
 	    > $(ECO2_DIR)/drc/seed$$seed.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL) +drc" $(ECO2_DIR)/drc/seed$$seed.log | sed "s/^/seed $$seed: /"; \
 	done; \
-	$(KLAYOUT) -zz -r scripts/drc_window_cover.py -rd gds=$(ECO2_PD)/final.gds -rd nets=$(ECO2_PD)/changed_nets.txt \
+	$(KLAYOUT) -zz -r scripts/drc_window_cover.py -rd gds=$(ECO2_PD)/final.gds -rd before=$(REV2_PD)/final.gds -rd nets=$(ECO2_PD)/changed_nets.txt \
 	  -rd draws="$(ECO2_DRC_DRAWS)" -rd report=$(ECO2_PD)/reports/eco2_drc_windows.txt || status=1; \
 	exit $$status
 

@@ -13,7 +13,6 @@
 
 import collections
 import re
-import sys
 
 import pya
 
@@ -33,7 +32,7 @@ def inventory(path):
     layouts.append(layout)
     tops = layout.top_cells()
     if len(tops) != 1:
-        sys.exit(f"gds_layer_diff: {path} has {len(tops)} top cells")
+        raise RuntimeError(f"gds_layer_diff: {path} has {len(tops)} top cells")
     top = tops[0]
     layers = {index: (layout.get_info(index).layer, layout.get_info(index).datatype)
               for index in layout.layer_indexes()}
@@ -63,7 +62,7 @@ layouts = []
 before_top, before_items, before_count = inventory(before)
 after_top, after_items, after_count = inventory(after)
 if before_top != after_top:
-    sys.exit(f"gds_layer_diff: top cells {before_top} and {after_top} differ")
+    raise RuntimeError(f"gds_layer_diff: top cells {before_top} and {after_top} differ")
 names = read_layer_names(layer_names)
 
 # Where shapes differ, the drawn geometry of the whole layer is compared
