@@ -172,6 +172,17 @@ eco2-drc-cover: $(ECO2_PD)/final.gds
 	  -rd draws="$(ECO2_DRC_DRAWS)" -rd report=$(ECO2_PD)/reports/eco2_drc_windows.txt || status=1; \
 	exit $$status
 
+# The new wires over the faint layout; doc/layout_2_1_eco.png is this
+# picture, scaled down
+.PHONY: eco2-picture
+
+eco2-picture: $(ECO2_PD)/eco2_wires.png
+	convert $< -resize 640x -colors 64 doc/layout_2_1_eco.png
+
+$(ECO2_PD)/eco2_wires.png: $(ECO2_PD)/final.gds $(REV2_PD)/final.gds $(ECO2_PD)/changed_nets.txt scripts/eco2_picture.py
+	@$(KLAYOUT) -zz -r scripts/eco2_picture.py -rd gds=$(ECO2_PD)/final.gds -rd before=$(REV2_PD)/final.gds \
+	  -rd nets=$(ECO2_PD)/changed_nets.txt -rd picture=$@
+
 # ======================================================================
 # Own checks and views of the ECO layout
 # ======================================================================
