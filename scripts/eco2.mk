@@ -162,6 +162,7 @@ ECO2_DRC_DRAWS := default=$(ECO2_SIGNOFF_DIR)/drc $(foreach seed,$(ECO2_DRC_SEED
 
 eco2-drc-cover: $(ECO2_PD)/final.gds
 	$(call need,$(ECO2_SIGNOFF_DIR)/drc/violations.txt)
+	@mkdir -p $(ECO2_DIR)/drc
 	@status=0; \
 	for seed in $(ECO2_DRC_SEEDS); do \
 	  signoff run $(ECO2_CONFIG) --only drc --seed $$seed --out $(ECO2_DIR)/drc/seed$$seed \
