@@ -212,6 +212,60 @@ equivalence check must hold them as added registers and gates with open
 outputs, or take the block as the list says. Their clock pins are tied
 low, so they take no part in the clock tree or in power at the workload.
 
+1.4 Release 2.1 views
+---------------------
+
+Release 2.1 is release 2.0 with the ``spoof_check_off`` bit, made in the
+metal layers alone from release 2.0's spare cells (block specification,
+section 12.5). Every cell, fill included, stands where release 2.0 put
+it, and only the wires and vias of eight nets changed. ``make views``
+writes its views into ``build/eco2/views``. The table below compares them
+with release 2.0's (run 015, by their sha256 and content).
+
+=================================  =========  ==============================================
+File                               Changed    Difference
+=================================  =========  ==============================================
+``balloch_txas.lef``               no         the same file as releases 1.0 and 2.0
+``grade.tcl``                      no
+``balloch_txas.gds``               yes        wires and vias of eight nets; the base layers,
+                                              fill and M5 to M9 drawings are release 2.0's
+``balloch_txas.v``                 yes        ``spare_g3_flop`` and ``spare_g3_and2`` wired
+                                              into the function, the chain 0 link moved
+``balloch_txas_*.lib``             yes        the same arcs and area (20,332.8 um2); two to
+                                              six table lines a view move by 0.01 ps
+``balloch_txas_*.spef``            yes        the eight changed nets
+``balloch_txas_{func,shift}.sdc``  yes        budgets at the clock ports move by at most
+                                              0.001 ps
+``clock_wiring.txt``               yes        one branch on ``clknet_leaf_373_core_clk``
+``balloch_txas_spares.txt``        yes        the 537 cells still spare; the header names
+                                              the two that the change used
+=================================  =========  ==============================================
+
+The GDS layers whose shapes differ from release 2.0's are below (``make
+eco2-layers``). On M1 and M5 only the shapes differ, not the drawing, so
+seven masks change: M2, M3, M4 and the via layers V1 to V4.
+
+==========  ==============  ==================  ===============
+Layer       Shapes changed  Drawing changed     Mask
+==========  ==============  ==================  ===============
+M1          14              no                  same
+V1          14              yes                 changed
+M2          67              yes                 changed
+V2          24              yes                 changed
+M3          83              yes                 changed
+V3          26              yes                 changed
+M4          42              yes                 changed
+V4          1               yes                 changed
+M5          4               no                  same
+==========  ==============  ==================  ===============
+
+Nothing changes for the top's floorplan, pin access or supply access,
+and release 2.0's mean clock arrivals stand (run 015). The top must take
+the new netlist, SPEF and Liberty views. The scan chain 0 is one element
+longer (the new flip-flop after ``u_lookup.entry_mac_hit[0]``), so a
+top-level scan pattern set must be generated again. The spare cells that
+the change used are no longer spare and drop out of the list.
+
 2 Outline and keep-outs
 =======================
 

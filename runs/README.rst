@@ -29,4 +29,6 @@ Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area
 011     e6cdcdc     release 1.1   +78.5   0        +15.9   0         0      9,639    ``011_release_1_1.rst``
 012     eb74bd0     2.0 trials    +109.9  0        +7.7    0         --     9,325    ``012_rev2_trials.rst``
 013     ac24366     release 2.0   +109.9  0        +7.7    0         0      9,325    ``013_release_2_0.rst``
+014     e573571     ECO 2         +109.8  0        +7.6    0         0      9,325    ``014_eco2.rst``
+015     350afc8     release 2.1   +109.8  0        +7.6    0         0      9,325    ``015_release_2_1.rst``
 ======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================

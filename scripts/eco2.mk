@@ -156,7 +156,7 @@ $(ECO2_PD)/reports/leaf_after_%.txt: $(ECO2_PD)/9_final.odb scripts/clock_leaf.t
 # draw and of further seeds, and a wire that no draw judged is listed as
 # unchecked.
 ECO2_DRC_SEEDS := 1 2 3 4
-ECO2_DRC_DRAWS := default=$(ECO2_SIGNOFF_DIR)/drc $(foreach seed,$(ECO2_DRC_SEEDS),seed$(seed)=$(ECO2_DIR)/drc/seed$(seed)/drc)
+ECO2_DRC_DRAWS = default=$(ECO2_SIGNOFF_DIR)/drc $(foreach seed,$(ECO2_DRC_SEEDS),seed$(seed)=$(ECO2_DIR)/drc/seed$(seed)/drc)
 
 .PHONY: eco2-drc-cover
 
