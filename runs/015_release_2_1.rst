@@ -164,9 +164,11 @@ Seven masks change: M2, M3, M4 and V1 to V4.
 The sign-off's drc judges 92 of the die's 456 windows in a draw (a grid
 of 24 by 19 windows of 9.70 by 9.78 um). ``scripts/drc_window_cover.py``
 placed every judged window of the whole run's default draw and of seeds
-1 to 4 on that grid, and listed the windows that hold new wires of the
-changed nets. Every draw judged no marker. Nine of the 17 windows were
-judged, and eight were judged by no draw and are unchecked:
+1 to 4 (``make eco2-drc-cover``) and of seeds 5 and 6 (``signoff run
+signoff/balloch_txas_eco2.toml --only drc --seed N``, run by hand on the
+same build) on that grid, and listed the windows that hold new wires of
+the changed nets. Every draw judged no marker. Ten of the 17 windows were
+judged, and seven were judged by no draw and are unchecked:
 
 .. code-block:: text
 
@@ -179,37 +181,25 @@ judged, and eight were judged by no draw and are unchecked:
       5,1      (48.49, 9.78) to (58.19, 19.55)    seed1 seed4              _12667_
       5,2      (48.49, 19.55) to (58.19, 29.33)   seed1 seed4              _12667_
       6,2      (58.19, 19.55) to (67.88, 29.33)   seed1                    _12667_
-      6,3      (58.19, 29.33) to (67.88, 39.11)   seed1                    _12667_
-      6,4      (58.19, 39.11) to (67.88, 48.88)   unchecked                _12667_ eco2_spoof_check_off_n
+      6,3      (58.19, 29.33) to (67.88, 39.11)   seed1 seed5              _12667_
+      6,4      (58.19, 39.11) to (67.88, 48.88)   seed6                    _12667_ eco2_spoof_check_off_n
       7,4      (67.88, 39.11) to (77.58, 48.88)   unchecked                (all eight nets)
       8,4      (77.58, 39.11) to (87.28, 48.88)   default                  _11490_ clknet_leaf_373_core_clk ...
       8,5      (77.58, 48.88) to (87.28, 58.66)   default                  clknet_leaf_373_core_clk
       8,6      (77.58, 58.66) to (87.28, 68.44)   unchecked                clknet_leaf_373_core_clk
       9,2      (87.28, 19.55) to (96.97, 29.33)   unchecked                eco2_no_hit_and_check
-      9,3      (87.28, 29.33) to (96.97, 39.11)   seed1                    eco2_no_hit_and_check
+      9,3      (87.28, 29.33) to (96.97, 39.11)   seed1 seed6              eco2_no_hit_and_check
       9,4      (87.28, 39.11) to (96.97, 48.88)   default seed4            _11490_ eco2_no_hit_and_check net106368
 
 The unchecked windows hold the read data net's run along the core's
 south edge, spare group 3's own window (7,4) with the pins of every
 changed net, one window of the clock leaf and one of the AND2's output.
-
-5 Spare cells
-=============
-
-The spare-cell check read the ECO's list and passed: 49 groups, 1 with
-used cells, 49 spare flip-flops of which 1 used and 48 left, 537 cells
-still tied, every function flip-flop within 23.26 um of a group and every
-row outside the macro channels within 21.59 um. As a figure, 2 of 12,105
-flip-flops lie farther than 25 um from every unused spare flip-flop
-(29.97 um, ``spare_g3_flop`` itself, and 27.96 um,
-``u_lookup.entry_mac_hit[0]``). All 14 failing cases failed as they must
-on the ECO layout, and 12 on release 2.0's, where the two that need a
-list were named as not run. The spare-cell view of release 2.1 lists the
-537 cells left and names the two used.
+Seeds 5 and 6 first crashed when the machine's disk filled, and were run
+again after old build folders were removed.
 
 6 Not run or unchecked
 ======================
 
-The eight DRC windows above are unchecked. The sign-off's ``antenna`` check has nothing to judge (the kit states no
+The seven DRC windows above are unchecked. The sign-off's ``antenna`` check has nothing to judge (the kit states no
 antenna rules), and ``levels`` and ``faults`` do not apply. The SRAM
 timing, power and IR drop rest on typical views and 3 mW a macro.
