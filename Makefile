@@ -99,7 +99,7 @@ place: $(PD_DIR)/5_place.odb $(PD_DIR)/place.png
 # Clock tree, routing, final layout
 # ======================================================================
 
-.PHONY: cts grt route eco final
+.PHONY: cts grt route eco final stream-fail-cases
 
 KLAYOUT     ?= klayout
 SRAM_VIEWS  := fakeram_256x64 fakeram7_256x32 fakeram_256x128 fakeram7_128x64
@@ -147,6 +147,17 @@ $(PD_DIR)/final.gds: $(PD_DIR)/final.def flow/stream.py
 	  -rd black_boxes="$(SRAM_VIEWS)" > $(PD_DIR)/logs/stream.log 2>&1 \
 	  || { tail -20 $(PD_DIR)/logs/stream.log; exit 1; }
 	@tail -1 $(PD_DIR)/logs/stream.log
+
+# The stream step on a DEF without the block's top cell must fail
+stream-fail-cases: flow/stream.py tests/cases/stream_top_missing.def
+	@rm -rf build/cases/stream; mkdir -p build/cases/stream
+	@$(KLAYOUT) -zz -r flow/stream.py -rd platform=$(ASAP7_DIR) \
+	  -rd def_file=tests/cases/stream_top_missing.def -rd gds_file=build/cases/stream/top_missing.gds \
+	  -rd top=balloch_txas -rd black_boxes="$(SRAM_VIEWS)" > build/cases/stream/top_missing.log 2>&1; \
+	  echo $$? > build/cases/stream/top_missing.status
+	@if [ -e build/cases/stream/top_missing.gds ]; then \
+	  echo "tests/cases/stream_top_missing.def: the stream step wrote a GDS, but must not"; exit 1; fi
+	$(call expect_failure,tests/cases/stream_top_missing.def,build/cases/stream/top_missing.log,$$(cat build/cases/stream/top_missing.status))
 
 $(PD_DIR)/final.png: $(PD_DIR)/final.def flow/picture.tcl
 	@PICTURE_DEF=$(abspath $<) PICTURE=$(abspath $@) \
@@ -222,7 +233,7 @@ CI_DIR := build/ci
 # bench cases
 ci: ci-signoff place ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate bench-fail-cases \
     ci-eco1 eco1-bench-fail-cases ci-rev2 rev2-early rev2-floorplan rev2-equivalence \
-    ci-eco2 eco2-bench-fail-cases
+    ci-eco2 eco2-bench-fail-cases stream-fail-cases
 
 ci-signoff:
 	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff

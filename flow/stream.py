@@ -4,7 +4,6 @@
 # ----------------------------------------------------------------------
 
 import os
-import sys
 
 import pya
 
@@ -42,9 +41,11 @@ config.macro_layouts = cell_libraries
 layout = pya.Layout()
 layout.read(def_file, options)
 
+# klayout ends with status 0 after sys.exit, so a step that cannot do
+# its job raises, which ends the run with a non-zero status
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"stream: the DEF holds no cell {top}")
+    raise RuntimeError(f"stream: the DEF holds no cell {top}")
 
 # The SRAMs have no layout in the kit: they stay empty black boxes,
 # which sign-off takes as their LEF pins
@@ -62,7 +63,7 @@ for index in top_cell.called_cells():
     if cell.is_empty() and cell.child_cells() == 0:
         empty.append(cell.name)
 if empty:
-    sys.exit(f"stream: {len(empty)} cells have no layout, first {sorted(empty)[0]}")
+    raise RuntimeError(f"stream: {len(empty)} cells have no layout, first {sorted(empty)[0]}")
 
 # Without timestamps the GDS repeats byte for byte
 save_options = pya.SaveLayoutOptions()
