@@ -271,7 +271,7 @@ SIGNOFF_DIR := build/signoff/balloch_txas
 # release 1.1, and release 2.1's reference netlist and metal-only ECO on
 # release 2.0. Each then gets the sign-off command with the release bars,
 # the project's own measurements and their failing cases; 1.0 and 2.0
-# also their closure reports, 1.1 and 2.1 their bench cases, 2.0 and 2.1
+# also their closure reports (1.0 with the stream case), 1.1 and 2.1 their bench cases, 2.0 and 2.1
 # the spare-cell check and the floorplan and scan check, and 2.1 the
 # records of its layers, clock leaf and DRC windows. The hashes of every
 # release's layout and views close the run. Any failure fails the
@@ -280,7 +280,7 @@ signoff: final eco1-synth eco1-final rev2-final eco2-synth eco2-final
 	@status=0; \
 	signoff run signoff/balloch_txas.toml --release --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k checks fourstate closure-reports \
-	  checks-fail-cases closure-reports-fail-cases || status=1; \
+	  checks-fail-cases closure-reports-fail-cases stream-fail-cases || status=1; \
 	signoff run signoff/balloch_txas_eco1.toml --release --out $(ECO1_SIGNOFF_DIR) || status=1; \
 	$(MAKE) --no-print-directory -k eco1-checks eco1-fourstate eco1-checks-fail-cases \
 	  eco1-bench-fail-cases || status=1; \
