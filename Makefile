@@ -193,20 +193,30 @@ doc-pictures: $(PD_DIR)/final.png $(PD_DIR)/place.png $(PD_DIR)/grt_congestion.p
 
 .PHONY: check-floorplan check-floorplan-cases
 
+# Layout whose pin segments the placed layout must repeat (a DEF), by
+# ports, edge and order; without one the comparison is skipped
+CHECK_PIN_REFERENCE ?=
+
 check-floorplan: $(PD_DIR)/5_place.odb
-	@CHECK_DB=$(PD_DIR)/5_place.odb $(PNR) -exit scripts/check_floorplan.tcl \
-	  2>&1 | grep -E "^(PASS|FAIL|Error|floorplan check)"; exit $${PIPESTATUS[0]}
+	@CHECK_DB=$(PD_DIR)/5_place.odb CHECK_PIN_REFERENCE=$(CHECK_PIN_REFERENCE) \
+	  $(PNR) -exit scripts/check_floorplan.tcl \
+	  2>&1 | grep -E "^(PASS|FAIL|SKIP|Error|floorplan check)"; exit $${PIPESTATUS[0]}
 
 # Each case damages the placed layout in one way and must make the
-# check fail with the finding named on its "expect:" line
+# check fail with the finding named on its "expect:" line. A segments
+# case compares with the layout's own placed DEF unless a reference is
+# named. The other cases run without one, since a moved pin would
+# fail the comparison as well as their own finding.
 FLOORPLAN_CASES := $(sort $(wildcard tests/cases/floorplan_*.tcl))
 
 check-floorplan-cases: $(PD_DIR)/5_place.odb
 	@for case in $(FLOORPLAN_CASES); do \
 	  expect=$$(sed -n 's/^# expect: //p' $$case); \
 	  log=$(PD_DIR)/logs/$$(basename $$case .tcl).log; \
-	  CHECK_DB=$(PD_DIR)/5_place.odb CHECK_CASE=$$case $(PNR) -exit scripts/check_floorplan.tcl \
-	    > $$log 2>&1; status=$$?; \
+	  reference=; \
+	  if [ "$${expect%% *}" = segments ]; then reference=$(or $(CHECK_PIN_REFERENCE),$(PD_DIR)/5_place.def); fi; \
+	  CHECK_DB=$(PD_DIR)/5_place.odb CHECK_CASE=$$case CHECK_PIN_REFERENCE=$$reference \
+	    $(PNR) -exit scripts/check_floorplan.tcl > $$log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -Eq "^FAIL  $${expect%% *} +$${expect#* }" $$log; then \
 	    echo "$$case: the check failed, as it must"; \
 	    grep "^FAIL" $$log | sed 's/^/  /'; \

@@ -310,6 +310,285 @@ set strays [lmap bterm [$block getBTerms] {
 finding pins [expr {[llength $strays] == 0}] "[llength $strays] ports in no segment"
 
 # ======================================================================
+# Pin segments against a reference layout
+# ======================================================================
+
+# Edge of the L nearest to each pin, the pin's place along it and its
+# distance from it
+proc edge_places {pins die notch} {
+  lassign $die x0 y0 x1 y1
+  lassign $notch notch_x notch_y
+  set edges [list \
+    west             [list $x0 $y0 $x0 $y1] \
+    south            [list $x0 $y0 $x1 $y0] \
+    east             [list $x1 $y0 $x1 $notch_y] \
+    notch_horizontal [list $notch_x $notch_y $x1 $notch_y] \
+    notch_vertical   [list $notch_x $notch_y $notch_x $y1] \
+    north            [list $x0 $y1 $notch_x $y1]]
+  set places {}
+  dict for {name box} $pins {
+    lassign $box px0 py0 px1 py1
+    set x [expr {($px0 + $px1) / 2.0}]
+    set y [expr {($py0 + $py1) / 2.0}]
+    set nearest ""
+    dict for {edge line} $edges {
+      lassign $line ex0 ey0 ex1 ey1
+      set distance [expr {hypot(max($ex0 - $x, 0, $x - $ex1), max($ey0 - $y, 0, $y - $ey1))}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set place [list $edge [expr {$ex0 == $ex1 ? $y : $x}] $distance]
+      }
+    }
+    dict set places $name $place
+  }
+  return $places
+}
+
+# Ports of a segment by edge, from south to north or west to east
+proc segment_order {places patterns} {
+  set order {}
+  dict for {name place} $places {
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        dict lappend order [lindex $place 0] [list $name [lindex $place 1]]
+        break
+      }
+    }
+  }
+  dict map {edge ports} $order {
+    lmap port [lsort -real -index 1 [lsort -index 0 $ports]] {lindex $port 0}
+  }
+}
+
+# Place of a port among all pins of its edge, from the edge's start
+proc order_place {order port} {
+  dict for {edge ports} $order {
+    set index [lsearch -exact $ports $port]
+    if {$index >= 0} {
+      set end [expr {$edge in {west east notch_vertical} ? "south" : "west"}]
+      return "pin [expr {$index + 1}] from the $end on the $edge edge"
+    }
+  }
+  return "absent"
+}
+
+# DEF section from its first line to its END line
+proc def_section {text name} {
+  set start [string first "\n$name " $text]
+  set end   [expr {$start < 0 ? -1 : [string first "\nEND $name" $text $start]}]
+  if {$end < 0} {
+    error "no $name section"
+  }
+  string range $text $start $end
+}
+
+# Die, notch corner and signal pin boxes of a DEF, read as text because
+# the reference is another layout than the one loaded. The notch is
+# found from its routing obstructions, which stand 0.08 um off its edges.
+proc read_pin_reference {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+
+  if {![regexp {\nUNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $text -> units]} {
+    error "no UNITS line"
+  }
+  if {![regexp {\nDIEAREA\s+([^;]*);} $text -> area]} {
+    error "no DIEAREA line"
+  }
+  set coordinates [regexp -all -inline -- {-?\d+} $area]
+  if {[llength $coordinates] < 4 || [llength $coordinates] % 2} {
+    error "DIEAREA not read: $area"
+  }
+  set xs [lmap {x y} $coordinates {set x}]
+  set ys [lmap {x y} $coordinates {set y}]
+  set die [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  lassign $die x0 y0 x1 y1
+
+  # Notch obstructions
+  set notch_x ""
+  set notch_y ""
+  foreach statement [lrange [split [def_section $text BLOCKAGES] ";"] 1 end] {
+    if {[string trim $statement] eq ""} continue
+    if {![regexp {^\s*-\s+(LAYER|PLACEMENT)\s} $statement -> kind]} {
+      error "BLOCKAGES statement not read: [string trim $statement]"
+    }
+    if {$kind ne "LAYER"
+        || ![regexp {RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $statement -> bx0 by0 bx1 by1]} continue
+    if {$bx1 >= $x1 && $by1 >= $y1 && $bx0 > $x0 && $by0 > $y0} {
+      set notch_x [expr {$notch_x eq "" ? $bx0 : min($notch_x, $bx0)}]
+      set notch_y [expr {$notch_y eq "" ? $by0 : min($notch_y, $by0)}]
+    }
+  }
+  if {$notch_x eq ""} {
+    error "no routing obstruction at the northeast corner of the die"
+  }
+  set offset [expr {round(0.08 * $units)}]
+  set notch [list [expr {$notch_x - $offset}] [expr {$notch_y - $offset}]]
+
+  # Pins, each port placed and turned by its orientation
+  set section [def_section $text PINS]
+  if {![regexp {^\nPINS\s+(\d+)\s*$} [lindex [split $section ";"] 0] -> declared]} {
+    error "PINS line not read"
+  }
+  set statements 0
+  set pins {}
+  foreach statement [lrange [split $section ";"] 1 end] {
+    if {[string trim $statement] eq ""} continue
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} {
+      error "PINS statement not read: [string range [string trim $statement] 0 60]"
+    }
+    incr statements
+    set use SIGNAL
+    regexp {\+\s*USE\s+(\S+)} $statement -> use
+    if {$use in {POWER GROUND}} continue
+    set ports [lrange [split [regsub -all {\+\s*PORT\M} $statement "\x01"] "\x01"] 1 end]
+    if {![llength $ports]} {
+      set ports [list $statement]
+    }
+    set xs {}
+    set ys {}
+    foreach port $ports {
+      if {![regexp {\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)} $port -> px py orient]} {
+        error "pin $name is not placed"
+      }
+      set points {}
+      foreach {- rx0 ry0 rx1 ry1} [regexp -all -inline \
+          {LAYER\s+\S+[^(;]*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)} $port] {
+        lappend points $rx0 $ry0 $rx1 $ry1
+      }
+      foreach {- corners} [regexp -all -inline {POLYGON\s+\S+[^(;]*((?:\(\s*-?\d+\s+-?\d+\s*\)\s*)+)} $port] {
+        lappend points {*}[regexp -all -inline -- {-?\d+} $corners]
+      }
+      if {![llength $points]} {
+        error "pin $name has no shape"
+      }
+      foreach {x y} $points {
+        switch $orient {
+          N       {set turned [list $x $y]}
+          S       {set turned [list [expr {-$x}] [expr {-$y}]]}
+          W       {set turned [list [expr {-$y}] $x]}
+          E       {set turned [list $y [expr {-$x}]]}
+          FN      {set turned [list [expr {-$x}] $y]}
+          FS      {set turned [list $x [expr {-$y}]]}
+          FW      {set turned [list $y $x]}
+          FE      {set turned [list [expr {-$y}] [expr {-$x}]]}
+          default {error "pin $name has orientation $orient"}
+        }
+        lappend xs [expr {$px + [lindex $turned 0]}]
+        lappend ys [expr {$py + [lindex $turned 1]}]
+      }
+    }
+    dict set pins $name [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                              [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+  }
+  if {$statements != $declared} {
+    error "PINS declares $declared pins, $statements read"
+  }
+  dict create units $units die $die notch $notch pins $pins
+}
+
+set reference [expr {[info exists ::env(CHECK_PIN_REFERENCE)] ? $::env(CHECK_PIN_REFERENCE) : ""}]
+if {$reference eq ""} {
+  puts [format "SKIP  %-14s %s" segments "not compared, no reference DEF named in CHECK_PIN_REFERENCE"]
+} elseif {[catch {read_pin_reference $reference} reference_layout]} {
+  finding segments 0 "reference $reference not read: $reference_layout"
+} else {
+  set reference_units [dict get $reference_layout units]
+  set reference_die   [dict get $reference_layout die]
+  set reference_notch [dict get $reference_layout notch]
+  lassign $reference_die left bottom right top
+  finding segments 1 [format "reference %s: %d signal pins, die %.2f x %.2f um, notch corner at (%.2f, %.2f)" \
+    $reference [dict size [dict get $reference_layout pins]] \
+    [expr {double($right - $left) / $reference_units}] [expr {double($top - $bottom) / $reference_units}] \
+    [expr {double([lindex $reference_notch 0] - $left) / $reference_units}] \
+    [expr {double([lindex $reference_notch 1] - $bottom) / $reference_units}]]
+  set reference_places [edge_places [dict get $reference_layout pins] $reference_die $reference_notch]
+
+  set layout_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    dict set layout_pins [$bterm getName] [box_of $bterm]
+  }
+  set layout_places [edge_places $layout_pins \
+    [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] [list $notch_x $notch_y]]
+  set reference_edges [segment_order $reference_places *]
+  set layout_edges    [segment_order $layout_places *]
+
+  # A pin far from every edge would be given to an edge by guess
+  set edge_reach 1.0
+  set far_pins {}
+  foreach {places units} [list $reference_places $reference_units $layout_places $dbu] {
+    dict for {name place} $places {
+      if {[lindex $place 2] > $edge_reach * $units} {
+        lappend far_pins $name
+      }
+    }
+  }
+  finding segments [expr {[llength $far_pins] == 0}] \
+    "[llength $far_pins] pins of the two layouts more than [format %.1f $edge_reach] um from every edge of their L[expr {[llength $far_pins] ? ", first [lindex $far_pins 0]" : ""}]"
+
+  # Same ports, edges and order in every segment
+  dict for {segment rule} $segments {
+    set patterns [lrange $rule 0 end-2]
+    set expected [segment_order $reference_places $patterns]
+    set actual   [segment_order $layout_places $patterns]
+    set expected_ports [concat {*}[dict values $expected]]
+    set actual_ports   [concat {*}[dict values $actual]]
+    set difference ""
+    foreach port $expected_ports {
+      if {$port ni $actual_ports} {
+        set difference "$port is in the reference, not in the layout"
+        break
+      }
+    }
+    foreach port $actual_ports {
+      if {$difference eq "" && $port ni $expected_ports} {
+        set difference "$port is in the layout, not in the reference"
+      }
+    }
+    foreach port $expected_ports {
+      if {$difference eq "" && [lindex [dict get $reference_places $port] 0] ne [lindex [dict get $layout_places $port] 0]} {
+        set difference "$port is [order_place $reference_edges $port] in the reference, [order_place $layout_edges $port] in the layout"
+      }
+    }
+    if {$difference eq ""} {
+      dict for {edge ports} $expected {
+        foreach port $ports other [dict get $actual $edge] {
+          if {$difference eq "" && $port ne $other} {
+            set difference "$port is [order_place $reference_edges $port] in the reference, [order_place $layout_edges $port] in the layout"
+          }
+        }
+      }
+    }
+    if {![llength $expected_ports]} {
+      finding segments 0 "$segment: no port of the segment in the reference"
+    } elseif {$difference ne ""} {
+      finding segments 0 "$segment: $difference"
+    } else {
+      finding segments 1 "$segment: [llength $expected_ports] ports on the [join [dict keys $expected] { and }] edge in the reference's order"
+    }
+  }
+
+  set reference_only [lmap name [dict keys $reference_places] {
+    if {[dict exists $layout_places $name]} continue
+    set name
+  }]
+  set layout_only [lmap name [dict keys $layout_places] {
+    if {[dict exists $reference_places $name]} continue
+    set name
+  }]
+  set first_only ""
+  if {[llength $reference_only] || [llength $layout_only]} {
+    set first_only ", first [lindex [concat $reference_only $layout_only] 0]"
+  }
+  finding segments [expr {[llength $reference_only] == 0 && [llength $layout_only] == 0}] \
+    "[expr {[dict size $layout_places] - [llength $layout_only]}] signal ports in both,\
+     [llength $reference_only] only in the reference, [llength $layout_only] only in the layout$first_only"
+}
+
+# ======================================================================
 # Macros
 # ======================================================================
 
