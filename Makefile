@@ -32,8 +32,10 @@ RELEASE_SETTINGS ?=
 RELEASE_INPUTS   ?=
 STAGE_SETUP := flow/setup.tcl $(CONSTRAINTS) $(RELEASE_SETTINGS) $(RELEASE_INPUTS)
 
-INPUTS_1_floorplan := $(SYNTH_NETLIST) $(STAGE_SETUP) \
-                      flow/floorplan.tcl flow/pins.tcl flow/macros.tcl
+# The floorplan script first, then the scripts that it sources
+FLOORPLAN_SCRIPTS ?= flow/floorplan.tcl flow/pins.tcl flow/macros.tcl
+
+INPUTS_1_floorplan := $(SYNTH_NETLIST) $(STAGE_SETUP) $(FLOORPLAN_SCRIPTS)
 INPUTS_2_pdn       := $(PD_DIR)/1_floorplan.odb $(STAGE_SETUP) flow/pdn.tcl
 INPUTS_3_scan      := $(PD_DIR)/2_pdn.odb $(STAGE_SETUP) flow/scan_swap.tcl
 INPUTS_5_place     := $(PD_DIR)/3_scan.odb $(STAGE_SETUP) \
@@ -76,7 +78,7 @@ pdn:       $(PD_DIR)/2_pdn.odb
 scan:      $(PD_DIR)/3_scan.odb
 
 $(PD_DIR)/1_floorplan.odb: $(PD_DIR)/1_floorplan.key
-	$(call run_stage,flow/floorplan.tcl,,1_floorplan)
+	$(call run_stage,$(firstword $(FLOORPLAN_SCRIPTS)),,1_floorplan)
 	@cat $(PD_DIR)/reports/floorplan.txt
 
 $(PD_DIR)/2_pdn.odb: $(PD_DIR)/2_pdn.key
@@ -353,3 +355,10 @@ include scripts/rev2.mk
 # The metal-only ECO on release 2.0's final layout
 include scripts/eco2.mk
 include scripts/eco2_bench.mk
+
+# ======================================================================
+# Release 3.0
+# ======================================================================
+
+# The four-way derivative in its own outline, in folders of its own
+include scripts/ways4.mk

@@ -139,7 +139,7 @@ eco1-checks-fail-cases:
 	@$(MAKE) --no-print-directory checks-fail-cases $(ECO1_LAYOUT_VARS)
 
 # make views builds the ECO's views beside release 1.0's
-ifeq ($(ECO1_LAYOUT)$(REV2_LAYOUT)$(ECO2_LAYOUT),)
+ifeq ($(ECO1_LAYOUT)$(REV2_LAYOUT)$(ECO2_LAYOUT)$(WAYS4_LAYOUT),)
 views: eco1-views
 endif
 

@@ -218,7 +218,7 @@ eco2-views:
 	  EXTRA_VIEW_FILES=$(ECO2_DIR)/views/balloch_txas_spares.txt
 
 # make views builds release 2.1's views beside those of 1.0, 1.1 and 2.0
-ifeq ($(ECO1_LAYOUT)$(REV2_LAYOUT)$(ECO2_LAYOUT),)
+ifeq ($(ECO1_LAYOUT)$(REV2_LAYOUT)$(ECO2_LAYOUT)$(WAYS4_LAYOUT),)
 views: eco2-views
 endif
 

@@ -67,7 +67,7 @@ rev2-views:
 	  EXTRA_VIEW_FILES=$(REV2_DIR)/views/balloch_txas_spares.txt
 
 # make views builds release 2.0's views beside those of 1.0 and 1.1
-ifeq ($(ECO1_LAYOUT)$(REV2_LAYOUT)$(ECO2_LAYOUT),)
+ifeq ($(ECO1_LAYOUT)$(REV2_LAYOUT)$(ECO2_LAYOUT)$(WAYS4_LAYOUT),)
 views: rev2-views
 endif
 
