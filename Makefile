@@ -53,8 +53,8 @@ INPUTS_9_final     := $(PD_DIR)/9_eco.odb $(STAGE_SETUP) \
 
 $(PD_DIR)/%.key: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(PD_DIR)/reports $(PD_DIR)/logs
-	@sha256sum $(INPUTS_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(INPUTS_$*) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # Stage script, database read (none for the first), database written,
 # further environment
@@ -233,19 +233,50 @@ check-floorplan-cases: $(PD_DIR)/5_place.odb
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-signoff ci-equivalence ci-early ci-eco1 ci-rev2
+.PHONY: ci ci-prepare ci-group-1 ci-group-2 ci-group-3 ci-group-4 ci-signoff ci-equivalence ci-early \
+        ci-eco1 ci-rev2 ci-eco2 ci-ways4
 
-# The README's test command: function checks, the flow through placement,
-# the placed netlist against the RTL, the early sign-off on the placed
-# layout, the floorplan and scan check, the four-state run and the bench's
-# seeded faults, then the function checks of release 1.1's patched copy
-# and its bench cases, release 2.0's function checks, its flow through
-# placement with the early sign-off, the floorplan and scan check and the
-# proof of its placed netlist, and release 2.1's function checks and
-# bench cases
-ci: ci-signoff place ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate bench-fail-cases \
-    ci-eco1 eco1-bench-fail-cases ci-rev2 rev2-early rev2-floorplan rev2-equivalence \
-    ci-eco2 eco2-bench-fail-cases stream-fail-cases
+# The README's test command. The syntheses and placements that several
+# parts read are made first, one after the other; four groups then run
+# side by side, each with its own log, at the thread counts of the
+# release build:
+#   1. release 1.0's function checks, the placed netlist against the
+#      RTL, the early sign-off, the floorplan and scan check with its
+#      failing cases, the four-state run, the bench's seeded faults and
+#      the stream case;
+#   2. the function checks and bench cases of releases 1.1 and 2.1;
+#   3. release 2.0's function checks, early sign-off, floorplan and scan
+#      check and the proof of its placed netlist;
+#   4. the same for release 3.0, whose pin segments are held to release
+#      2.0's placed layout.
+CI_GROUPS := 1 2 3 4
+
+ci:
+	@mkdir -p $(CI_DIR)/logs
+	@$(MAKE) --no-print-directory ci-prepare
+	@status=0; pids=""; \
+	for group in $(CI_GROUPS); do \
+	  $(MAKE) --no-print-directory ci-group-$$group > $(CI_DIR)/logs/group_$$group.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	group=0; \
+	for pid in $$pids; do \
+	  group=$$((group + 1)); \
+	  if wait $$pid; then result=passed; else result=FAILED; status=1; fi; \
+	  echo "== CI group $$group $$result"; cat $(CI_DIR)/logs/group_$$group.log; \
+	done; \
+	exit $$status
+
+ci-prepare: place eco1-synth eco2-src rev2-place ways4-place
+
+ci-group-1: ci-signoff ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate \
+    bench-fail-cases stream-fail-cases
+
+ci-group-2: ci-eco1 eco1-bench-fail-cases ci-eco2 eco2-bench-fail-cases
+
+ci-group-3: ci-rev2 rev2-early rev2-floorplan rev2-equivalence
+
+ci-group-4: ci-ways4 ways4-early ways4-ci-floorplan ways4-ci-floorplan-cases ways4-equivalence
 
 ci-signoff:
 	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
@@ -270,45 +301,116 @@ ci-rev2: eco1-src
 ci-eco2: eco2-src
 	signoff run signoff/balloch_txas_eco2.toml --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/eco2
 
+ci-ways4: ways4-src
+	signoff run $(WAYS4_CONFIG) --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/ways4
+
+# CI routes no layout, so release 3.0's pin segments are held to
+# release 2.0's placed one
+ways4-ci-floorplan:
+	@$(MAKE) --no-print-directory ways4-floorplan WAYS4_PIN_REFERENCE=$(REV2_PD)/5_place.def
+
+ways4-ci-floorplan-cases:
+	@$(MAKE) --no-print-directory ways4-floorplan-cases WAYS4_PIN_REFERENCE=$(REV2_PD)/5_place.def
+
 # ======================================================================
 # Sign-off
 # ======================================================================
 
 SIGNOFF_DIR := build/signoff/balloch_txas
 
-.PHONY: signoff
-
 # Release 1.0 from synthesis to GDS with its repair ECO, release 1.1's
 # reference netlist and ECO on that layout, release 2.0's new layout of
-# release 1.1, and release 2.1's reference netlist and metal-only ECO on
-# release 2.0. Each then gets the sign-off command with the release bars,
-# the project's own measurements and their failing cases; 1.0 and 2.0
-# also their closure reports (1.0 with the stream case), 1.1 and 2.1 their bench cases, 2.0 and 2.1
-# the spare-cell check and the floorplan and scan check, and 2.1 the
-# records of its layers, clock leaf and DRC windows. The hashes of every
-# release's layout and views close the run. Any failure fails the
-# target, after all have run.
-signoff: final eco1-synth eco1-final rev2-final eco2-synth eco2-final
+# release 1.1, release 2.1's reference netlist and metal-only ECO on
+# release 2.0, and release 3.0's four-way layout. Each then gets the
+# sign-off command with the release bars, the project's own measurements
+# and their failing cases; 1.0, 2.0 and 3.0 also their closure reports
+# (1.0 with the stream case), 1.1 and 2.1 their bench cases, 2.0, 2.1
+# and 3.0 the spare-cell check and the floorplan and scan check, 2.1 the
+# records of its layers, clock leaf and DRC windows, and 3.0 its pin
+# segments against release 2.1's. Any failure fails the target, after
+# all have run.
+#
+# The three chains of layouts are built side by side, each stage at the
+# thread count of the release build. The sign-offs run one at a time,
+# since one takes most of the machine's memory; each release's own
+# checks run beside the next release's sign-off, one release after the
+# other.
+SIGNOFF_RELEASES := 1.0 1.1 2.0 2.1 3.0
+SIGNOFF_RUN_DIR  := build/signoff/run
+
+.PHONY: signoff signoff-layouts $(addprefix signoff-run-,$(SIGNOFF_RELEASES)) \
+        $(addprefix signoff-checks-,$(SIGNOFF_RELEASES))
+
+signoff: signoff-layouts
+	@rm -rf $(SIGNOFF_RUN_DIR)
+	@mkdir -p $(SIGNOFF_RUN_DIR)
 	@status=0; \
-	signoff run signoff/balloch_txas.toml --release --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k checks fourstate closure-reports \
-	  checks-fail-cases closure-reports-fail-cases stream-fail-cases || status=1; \
-	signoff run signoff/balloch_txas_eco1.toml --release --out $(ECO1_SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k eco1-checks eco1-fourstate eco1-checks-fail-cases \
-	  eco1-bench-fail-cases || status=1; \
-	signoff run $(REV2_CONFIG) --release --out $(REV2_SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k rev2-checks rev2-fourstate rev2-floorplan rev2-floorplan-cases \
-	  rev2-closure-reports rev2-checks-fail-cases rev2-repair-buffers-cases || status=1; \
-	signoff run $(ECO2_CONFIG) --release --out $(ECO2_SIGNOFF_DIR) || status=1; \
-	$(MAKE) --no-print-directory -k eco2-checks eco2-fourstate eco2-floorplan eco2-checks-fail-cases \
-	  eco2-bench-fail-cases eco2-layers eco2-leaf eco2-drc-cover || status=1; \
+	( for release in $(SIGNOFF_RELEASES); do \
+	    $(MAKE) --no-print-directory signoff-run-$$release > $(SIGNOFF_RUN_DIR)/signoff_$$release.log 2>&1; \
+	    echo $$? > $(SIGNOFF_RUN_DIR)/signoff_$$release.status; \
+	  done ) & runs=$$!; \
+	for release in $(SIGNOFF_RELEASES); do \
+	  while [ ! -f $(SIGNOFF_RUN_DIR)/signoff_$$release.status ]; do sleep 10; done; \
+	  echo "== release $$release: sign-off (exit $$(cat $(SIGNOFF_RUN_DIR)/signoff_$$release.status))"; \
+	  cat $(SIGNOFF_RUN_DIR)/signoff_$$release.log; \
+	  [ "$$(cat $(SIGNOFF_RUN_DIR)/signoff_$$release.status)" = 0 ] || status=1; \
+	  $(MAKE) --no-print-directory -k signoff-checks-$$release > $(SIGNOFF_RUN_DIR)/checks_$$release.log 2>&1 \
+	    && result=0 || { result=1; status=1; }; \
+	  echo "== release $$release: own checks and cases (exit $$result)"; \
+	  cat $(SIGNOFF_RUN_DIR)/checks_$$release.log; \
+	done; \
+	wait $$runs; \
 	exit $$status
+
+signoff-layouts:
+	@mkdir -p $(SIGNOFF_RUN_DIR)
+	@$(MAKE) --no-print-directory synth eco1-synth eco2-synth ways4-synth
+	@status=0; pids=""; \
+	$(MAKE) --no-print-directory final eco1-final > $(SIGNOFF_RUN_DIR)/layout_1.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory rev2-final eco2-final > $(SIGNOFF_RUN_DIR)/layout_2.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory ways4-final > $(SIGNOFF_RUN_DIR)/layout_3.log 2>&1 & pids="$$pids $$!"; \
+	chain=0; \
+	for pid in $$pids; do \
+	  chain=$$((chain + 1)); \
+	  wait $$pid || status=1; \
+	  echo "== layout chain $$chain"; cat $(SIGNOFF_RUN_DIR)/layout_$$chain.log; \
+	done; \
+	exit $$status
+
+signoff-run-1.0:
+	signoff run signoff/balloch_txas.toml --release --out $(SIGNOFF_DIR)
+
+signoff-run-1.1:
+	signoff run signoff/balloch_txas_eco1.toml --release --out $(ECO1_SIGNOFF_DIR)
+
+signoff-run-2.0:
+	signoff run $(REV2_CONFIG) --release --out $(REV2_SIGNOFF_DIR)
+
+signoff-run-2.1:
+	signoff run $(ECO2_CONFIG) --release --out $(ECO2_SIGNOFF_DIR)
+
+signoff-run-3.0:
+	signoff run $(WAYS4_CONFIG) --release --out $(WAYS4_SIGNOFF_DIR)
+
+signoff-checks-1.0: checks fourstate closure-reports checks-fail-cases closure-reports-fail-cases stream-fail-cases
+
+signoff-checks-1.1: eco1-checks eco1-fourstate eco1-checks-fail-cases eco1-bench-fail-cases
+
+signoff-checks-2.0: rev2-checks rev2-fourstate rev2-floorplan rev2-floorplan-cases rev2-closure-reports \
+    rev2-checks-fail-cases rev2-repair-buffers-cases
+
+signoff-checks-2.1: eco2-checks eco2-fourstate eco2-floorplan eco2-checks-fail-cases eco2-bench-fail-cases \
+    eco2-layers eco2-leaf eco2-drc-cover
+
+signoff-checks-3.0: ways4-checks ways4-fourstate ways4-floorplan ways4-floorplan-cases ways4-closure-reports \
+    ways4-checks-fail-cases
 
 # First 16 hex digits of each release's final DEF and GDS and of its
 # netlist, slow Liberty and LEF views, as the run records list them.
 # The views come from make views; a file not built is named so.
 RELEASE_FOLDERS = 1.0:$(PD_DIR):build/views 1.1:$(ECO1_PD):$(ECO1_DIR)/views \
-                   2.0:$(REV2_PD):$(REV2_DIR)/views 2.1:$(ECO2_PD):$(ECO2_DIR)/views
+                   2.0:$(REV2_PD):$(REV2_DIR)/views 2.1:$(ECO2_PD):$(ECO2_DIR)/views \
+                   3.0:$(WAYS4_PD):$(WAYS4_DIR)/views
 
 .PHONY: release-hashes
 

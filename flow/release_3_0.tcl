@@ -29,6 +29,17 @@ set release_settings(segment_layers) {
 }
 
 # ======================================================================
+# Hold repair
+# ======================================================================
+
+# Hold repair aims 5 ps past the checks, against release 2.0's 10. At 10
+# ps the second trial held 3,150 hold buffers against release 2.0's
+# 2,625 and missed the cell goal by 128 cells. The ECO stage still
+# repairs at zero margin on the extracted layout what the step from
+# estimated to extracted wires takes.
+set hold_margin 5
+
+# ======================================================================
 # Places derived from the outline
 # ======================================================================
 
@@ -108,4 +119,91 @@ proc release_3_0_places {} {
 
 if {[info exists ::env(STAGE_IN)]} {
   release_3_0_places
+}
+
+# ======================================================================
+# Spare groups beside the SRAM clock pins
+# ======================================================================
+
+# The spots beside the SRAM clock pins stay open to legalization, which
+# may put a flip-flop there. In the first trial one of lane 0's counter
+# flip-flops stood at the top of its bank channel, 26.8 um from the
+# nearest group. A group is therefore added beside every spot whose far
+# corner lies beyond the reach of all groups.
+proc release_step_after_scan_swap {} {
+  set count [place_spare_groups]
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set rows  [spare_rows]
+  set site  [[[lindex [$block getRows] 0] getSite] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  set mix [release_setting spare_mix {}]
+  set tie_master [release_setting spare_tie {}]
+  set tie_width [[[ord::get_db] findMaster $tie_master] getWidth]
+  set group_width $tie_width
+  set mix_widths [dict create]
+  foreach {role master} $mix {
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    dict set mix_widths $role $width
+    if {![string match SDF* $master]} {
+      incr group_width $width
+    }
+  }
+  incr group_width [expr {4 * $site}]
+  set strips {}
+  foreach strip [release_setting spare_strips {}] {
+    lappend strips [lmap value $strip {expr {round($value * $dbu)}}]
+  }
+  set ctx [dict create rows $rows site $site row_height $row_height \
+             macros [spare_macro_boxes [expr {round([release_setting spare_halo 2.0] * $dbu)}]] \
+             strips $strips channel [expr {round([release_setting spare_channel 10.0] * $dbu)}] \
+             group_width $group_width mix $mix tie_master $tie_master \
+             tie_pin [release_setting spare_tie_pin L] tie_width $tie_width mix_widths $mix_widths]
+  set reach [expr {round([release_setting spare_reach 25.0] * $dbu)}]
+
+  # Group places are their flip-flops'
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[string match [release_setting spare_prefix spare_]g*_flop [$inst getName]]} {
+      set box [$inst getBBox]
+      lappend groups [list [$box xMin] [$box yMin]]
+    }
+  }
+
+  set taken [spare_occupied]
+  set spot_x [expr {round(6.0 * $dbu)}]
+  set spot_y [expr {round(1.5 * $dbu)}]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [[$inst findITerm clk] getBBox]
+    set far 0
+    foreach x [list [expr {[$pin xMin] - $spot_x}] [expr {[$pin xMax] + $spot_x}]] {
+      foreach y [list [expr {[$pin yMin] - $spot_y}] [expr {[$pin yMax] + $spot_y}]] {
+        set nearest {}
+        foreach group $groups {
+          lassign $group gx gy
+          set distance [expr {hypot($x - $gx, $y - $gy)}]
+          if {$nearest eq {} || $distance < $nearest} {
+            set nearest $distance
+          }
+        }
+        set far [expr {max($far, $nearest)}]
+      }
+    }
+    if {$far <= $reach - 2 * $dbu} continue
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set place [spare_nearest $ctx $taken $x $y $reach]
+    if {$place eq {}} {
+      error "no spare group fits within reach of the clock pin of [$inst getName]"
+    }
+    spare_make_group $ctx $count $place taken
+    lappend groups [list [lindex $place 0] [lindex $place 1]]
+    puts "spare group $count added beside the clock pin of [$inst getName], [format %.2f [expr {$far / double($dbu)}]] um from the nearest group before"
+    incr count
+    incr added
+  }
+  puts "release 3.0: $added spare groups added beside SRAM clock pins, $count in all"
 }

@@ -155,13 +155,27 @@ dict for {pin entry} $pins {
 finding outline [expr {[llength $in_notch] == 0}] \
   "[llength $in_notch] shapes in the notch[expr {[llength $in_notch] ? ", first [lindex $in_notch 0]" : ""}]"
 
-# Each signal layer is blocked over the whole L, sampled every micron
+# Each signal layer is blocked over the whole L, sampled every micron,
+# but for the opening cut round each pin, which a sample falls into
+# where a pin edge lies within a spacing of a sample row (run 017)
+set opening 0.08
 set open_layers {}
+set openings_hit 0
 foreach layer $signal_layers {
   set rects [lmap {name rect} $obstructions {
     if {$name ne $layer} continue
     set rect
   }]
+  set pin_openings {}
+  dict for {pin entry} $pins {
+    if {[dict get $entry use] ne "SIGNAL"} continue
+    foreach {name rect} [dict get $entry shapes] {
+      if {$name ne $layer} continue
+      lassign $rect x0 y0 x1 y1
+      lappend pin_openings [list [expr {$x0 - $opening}] [expr {$y0 - $opening}] \
+                                 [expr {$x1 + $opening}] [expr {$y1 + $opening}]]
+    }
+  }
   set open 0
   for {set x 0.5} {$x < $width} {set x [expr {$x + 1.0}]} {
     for {set y 0.5} {$y < $height} {set y [expr {$y + 1.0}]} {
@@ -175,6 +189,16 @@ foreach layer $signal_layers {
         }
       }
       if {!$covered} {
+        foreach rect $pin_openings {
+          lassign $rect x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set covered 1
+            incr openings_hit
+            break
+          }
+        }
+      }
+      if {!$covered} {
         incr open
       }
     }
@@ -184,7 +208,7 @@ foreach layer $signal_layers {
   }
 }
 finding outline [expr {[llength $open_layers] == 0}] \
-  "L blocked on [llength $signal_layers] signal layers, open on: [expr {[llength $open_layers] ? [join $open_layers {, }] : {none}}]"
+  "L blocked on [llength $signal_layers] signal layers, open on: [expr {[llength $open_layers] ? [join $open_layers {, }] : {none}}], $openings_hit points in pin openings"
 
 # ======================================================================
 # Pin edges

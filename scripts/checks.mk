@@ -109,7 +109,7 @@ clock-slew:
 	    > $(CHECKS_DIR)/logs/clock_slew_$$run.log 2>&1; \
 	  grep -E "^(PASS|FAIL|Error)" $(CHECKS_DIR)/logs/clock_slew_$$run.log; \
 	done; true
-	@tclsh scripts/clock_slew_summary.tcl $(CHECKS_DIR)/clock_slew $(CHECKS_DIR)/clock_slew.txt
+	@CHECK_SRAMS=$(CHECK_SRAMS) tclsh scripts/clock_slew_summary.tcl $(CHECKS_DIR)/clock_slew $(CHECKS_DIR)/clock_slew.txt
 
 # ======================================================================
 # Scan shift simulation
@@ -222,8 +222,8 @@ VIEW_KEY  := $(VIEWS_DIR)/work/layout.key
 $(VIEW_KEY): checks-layout-changed
 	$(call need,$(CHECK_DB))
 	@mkdir -p $(@D)
-	@sha256sum $(CHECK_DB) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(CHECK_DB) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 VIEW_LIBS := $(CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.lib)
 EARLY_LIBS := $(CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%_early.lib)
 VIEW_SPEF := $(CORNERS:%=$(VIEWS_DIR)/$(VIEW_NAME)_%.spef)
@@ -361,6 +361,7 @@ checks-fail-cases: $(CELL_MODELS) $(VIEWS_DIR)/$(VIEW_NAME).lef
 	$(call expect_failure,tests/cases/abstract_notch_blocked.tcl,$(CHECKS_DIR)/cases/abstract_notch_blocked.log,$$(cat $(CHECKS_DIR)/cases/abstract_notch_blocked.status))
 	$(call expect_failure,tests/cases/abstract_pin_on_north.tcl,$(CHECKS_DIR)/cases/abstract_pin_on_north.log,$$(cat $(CHECKS_DIR)/cases/abstract_pin_on_north.status))
 	$(call expect_failure,tests/cases/abstract_notch_pin_blocked.tcl,$(CHECKS_DIR)/cases/abstract_notch_pin_blocked.log,$$(cat $(CHECKS_DIR)/cases/abstract_notch_pin_blocked.status))
+	$(call expect_failure,tests/cases/abstract_layer_hole.tcl,$(CHECKS_DIR)/cases/abstract_layer_hole.log,$$(cat $(CHECKS_DIR)/cases/abstract_layer_hole.status))
 
 # ======================================================================
 # Review reports

@@ -81,8 +81,10 @@ close $out
 set file [open $summary]
 puts -nonewline [read $file]
 close $file
-if {$failed || [dict size $sram_slews] != 21} {
-  puts "FAIL  clock-slew $failed of [llength $runs] runs failed, [dict size $sram_slews] SRAM clock pins found (21 expected)"
+# Release 3.0 has 17 SRAMs; the others 21
+set srams_expected [expr {[info exists ::env(CHECK_SRAMS)] && $::env(CHECK_SRAMS) ne "" ? $::env(CHECK_SRAMS) : 21}]
+if {$failed || [dict size $sram_slews] != $srams_expected} {
+  puts "FAIL  clock-slew $failed of [llength $runs] runs failed, [dict size $sram_slews] SRAM clock pins found ($srams_expected expected)"
   exit 1
 }
-puts "PASS  clock-slew every run, 21 SRAM clock pins"
+puts "PASS  clock-slew every run, $srams_expected SRAM clock pins"

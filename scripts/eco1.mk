@@ -22,8 +22,8 @@ eco1-src: $(ECO1_DESIGN)
 
 $(ECO1_DIR)/src.key: $(ECO1_PATCHES) $(ECO1_BASE) scripts/eco1.mk scripts/eco1_design.py FORCE
 	@mkdir -p $(ECO1_DIR)
-	@sha256sum $(ECO1_PATCHES) $(ECO1_BASE) scripts/eco1.mk scripts/eco1_design.py > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO1_PATCHES) $(ECO1_BASE) scripts/eco1.mk scripts/eco1_design.py > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # A patch that does not apply exactly, with no offset or fuzz, fails. The
 # SRAM models include the model registry by its path from the checkout's
@@ -39,7 +39,7 @@ $(ECO1_DESIGN): $(ECO1_DIR)/src.key
 	  echo "applied $$patch"; \
 	done
 	@sed -i 's|^`include "tb/models/|`include "$(ECO1_SRC)/tb/models/|' $(ECO1_SRC)/tb/models/*.sv
-	@python3 scripts/eco1_design.py design.json $(ECO1_SRC) > $@.new && mv $@.new $@
+	@python3 scripts/eco1_design.py design.json $(ECO1_SRC) > $@.$$$$ && mv $@.$$$$ $@
 
 # The copy's RTL files, in design.json's order
 ECO1_RTL_FILES := $(addprefix $(ECO1_SRC)/,$(ECO1_RTL))
@@ -79,8 +79,8 @@ INPUTS_eco1_9_final := $(ECO1_PD)/1_patch.odb $(STAGE_SETUP) flow/final.tcl flow
 
 $(ECO1_PD)/%.key: $$(INPUTS_eco1_$$*) FORCE
 	@mkdir -p $(ECO1_PD)/reports $(ECO1_PD)/logs
-	@sha256sum $(INPUTS_eco1_$*) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(INPUTS_eco1_$*) > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: eco1-patch eco1-final
 

@@ -18,8 +18,8 @@ eco2-src: $(ECO2_DESIGN)
 
 $(ECO2_DIR)/src.key: $(ECO2_PATCHES) $(ECO1_DIR)/src.key scripts/eco2.mk scripts/eco1_design.py FORCE
 	@mkdir -p $(ECO2_DIR)
-	@sha256sum $(ECO2_PATCHES) $(ECO1_DIR)/src.key scripts/eco2.mk scripts/eco1_design.py > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(ECO2_PATCHES) $(ECO1_DIR)/src.key scripts/eco2.mk scripts/eco1_design.py > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 $(ECO2_DESIGN): $(ECO2_DIR)/src.key $(ECO1_DESIGN)
 	@rm -rf $(ECO2_SRC)
@@ -32,7 +32,7 @@ $(ECO2_DESIGN): $(ECO2_DIR)/src.key $(ECO1_DESIGN)
 	  echo "applied $$patch"; \
 	done
 	@sed -i 's|^`include "$(ECO1_SRC)/tb/models/|`include "$(ECO2_SRC)/tb/models/|' $(ECO2_SRC)/tb/models/*.sv
-	@python3 scripts/eco1_design.py design.json $(ECO2_SRC) > $@.new && mv $@.new $@
+	@python3 scripts/eco1_design.py design.json $(ECO2_SRC) > $@.$$$$ && mv $@.$$$$ $@
 
 # The copy's RTL files, in design.json's order
 ECO2_RTL_FILES := $(addprefix $(ECO2_SRC)/,$(ECO1_RTL))
@@ -80,8 +80,8 @@ INPUTS_eco2_9_final := $(ECO2_PD)/2_route.def $(REV2_PD)/final.def \
 
 $(ECO2_PD)/%.key: $$(INPUTS_eco2_$$*) FORCE
 	@mkdir -p $(ECO2_PD)/reports $(ECO2_PD)/logs
-	@{ sha256sum $(INPUTS_eco2_$*); echo "layers $(ECO2_LAYERS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(INPUTS_eco2_$*); echo "layers $(ECO2_LAYERS)"; } > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 .PHONY: eco2-patch eco2-final
 

@@ -20,8 +20,8 @@ ways4-src: $(WAYS4_DESIGN)
 $(WAYS4_DIR)/src.key: $(ECO2_DIR)/src.key scripts/ways4.mk scripts/eco1_design.py FORCE
 	@mkdir -p $(WAYS4_DIR)
 	@{ sha256sum $(ECO2_DIR)/src.key scripts/ways4.mk scripts/eco1_design.py; \
-	   echo "MAC_WAYS $(WAYS4_MAC_WAYS)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	   echo "MAC_WAYS $(WAYS4_MAC_WAYS)"; } > $@.$$$$; \
+	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # The top's parameter line must match exactly once, or the copy fails
 $(WAYS4_DESIGN): $(WAYS4_DIR)/src.key $(ECO2_DESIGN)
@@ -35,7 +35,7 @@ $(WAYS4_DESIGN): $(WAYS4_DIR)/src.key $(ECO2_DESIGN)
 	  test $$(grep -c '^[<>]' $(WAYS4_DIR)/src.diff) -eq 2 \
 	  || { echo "the copy differs from release 2.1 in more than the MAC_WAYS line"; cat $(WAYS4_DIR)/src.diff; exit 1; }
 	@sed -i 's|^`include "$(ECO2_SRC)/tb/models/|`include "$(WAYS4_SRC)/tb/models/|' $(WAYS4_SRC)/tb/models/*.sv
-	@python3 scripts/eco1_design.py design.json $(WAYS4_SRC) > $@.new && mv $@.new $@
+	@python3 scripts/eco1_design.py design.json $(WAYS4_SRC) > $@.$$$$ && mv $@.$$$$ $@
 	@echo "release 3.0 copy: MAC_WAYS = $(WAYS4_MAC_WAYS)"
 
 WAYS4_RTL_FILES := $(addprefix $(WAYS4_SRC)/,$(ECO1_RTL))
@@ -77,10 +77,7 @@ WAYS4_MAKE = $(MAKE) --no-print-directory PD_DIR=$(WAYS4_PD) \
   RELEASE_SETTINGS=$(WAYS4_SETTINGS) RELEASE_INPUTS="$(WAYS4_INPUTS)" \
   FLOORPLAN_SCRIPTS="$(WAYS4_SCRIPTS)"
 
-.PHONY: ways4-floorplan ways4-place ways4-cts ways4-grt ways4-route ways4-final
-
-ways4-floorplan: ways4-synth
-	@$(WAYS4_MAKE) floorplan
+.PHONY: ways4-place ways4-cts ways4-grt ways4-route ways4-final
 
 ways4-place: ways4-synth
 	@$(WAYS4_MAKE) place
@@ -102,12 +99,13 @@ ways4-final: ways4-synth
 # ======================================================================
 
 # Spare groups that the placement makes on this outline
-WAYS4_SPARES := 39
+WAYS4_SPARES := 45
 
 WAYS4_SIGNOFF_DIR  := build/signoff/balloch_txas_ways4
 WAYS4_LAYOUT_VARS  := CHECK_DB=$(WAYS4_PD)/9_final.odb CHECK_NETLIST=$(WAYS4_PD)/final.v \
                       CHECK_CHAINS=$(WAYS4_PD)/scan_chains.tsv FINAL_GDS=$(WAYS4_PD)/final.gds \
-                      CHECKS_DIR=$(WAYS4_DIR)/checks VIEWS_DIR=$(WAYS4_DIR)/views WAYS4_LAYOUT=1
+                      CHECKS_DIR=$(WAYS4_DIR)/checks VIEWS_DIR=$(WAYS4_DIR)/views WAYS4_LAYOUT=1 \
+                      CHECK_SRAMS=17
 WAYS4_SPARE_VARS   := CHECK_DB=$(WAYS4_PD)/9_final.odb SPARE_GROUPS=$(WAYS4_SPARES) \
                       SPARES_DIR=$(WAYS4_DIR)/checks/spares
 

@@ -125,7 +125,7 @@ reason = "the lookup gives only the pass, spoof and tag kinds, so no counter upd
 # Spare cells
 # ----------------------------------------------------------------------
 
-# The 39 spare groups (429 cells of 47.195 um2, named spare_*) hold
+# The 45 spare groups (495 cells of 54.456 um2, named spare_*) hold
 # every input low through a tie cell and leave every output open. The clock pins of the spare
 # flip-flops are tied low off the clock trees, as in release 2.0.
 
@@ -146,17 +146,17 @@ keep  = ["ports"]
 # ----------------------------------------------------------------------
 
 # Release 2.0's methods added 10,712 cells to its 39,201 synthesized
-# cells; the same on the four-way netlist's 38,856, without the 429 spares
+# cells; the same on the four-way netlist's 38,856, without the 495 spares
 [[goal]]
 figure = "function_cells"
-value  = "placed_cells - 429"
+value  = "placed_cells - 495"
 max    = 49568
 
 # Release 2.1's 9,266.0 um2 without spares, less the 88.0 um2 that ways
 # 4 to 7 take in the synthesized netlists (6,436.7 against 6,348.7 um2)
 [[goal]]
 figure = "function_cell_area_um2"
-value  = "cell_area_um2 - 47.195"
+value  = "cell_area_um2 - 54.456"
 max    = 9178.0
 
 # Release 2.1's 99.95 mW less the 13.35 mW that its power report gives
