@@ -173,6 +173,42 @@ eco2-drc-cover: $(ECO2_PD)/final.gds
 	  -rd draws="$(ECO2_DRC_DRAWS)" -rd report=$(ECO2_PD)/reports/eco2_drc_windows.txt || status=1; \
 	exit $$status
 
+# Further draws until every window that holds a new wire is judged, or
+# 40 draws in all (the whole run's and seeds 1 to 39) have run. They run
+# side by side with their thread count pinned, and the record is
+# written after each round. Not part of make signoff.
+ECO2_DRC_MORE_FIRST ?= 5
+ECO2_DRC_MORE_LAST  ?= 39
+DRC_SIDE_BY_SIDE    ?= 4
+DRC_THREADS         ?= 3
+ECO2_DRC_MORE_REPORT = $(ECO2_PD)/reports/eco2_drc_windows_more.txt
+
+.PHONY: eco2-drc-more
+
+eco2-drc-more: $(ECO2_PD)/final.gds
+	$(call need,$(ECO2_SIGNOFF_DIR)/drc/violations.txt $(foreach seed,$(ECO2_DRC_SEEDS),$(ECO2_DIR)/drc/seed$(seed)/drc/violations.txt))
+	@status=0; seed=$(ECO2_DRC_MORE_FIRST); draws="$(ECO2_DRC_DRAWS)"; \
+	while [ $$seed -le $(ECO2_DRC_MORE_LAST) ]; do \
+	  pids=""; round=""; \
+	  for slot in $$(seq $(DRC_SIDE_BY_SIDE)); do \
+	    [ $$seed -le $(ECO2_DRC_MORE_LAST) ] || break; \
+	    signoff run $(ECO2_CONFIG) --only drc --seed $$seed -j $(DRC_THREADS) --out $(ECO2_DIR)/drc/seed$$seed \
+	      > $(ECO2_DIR)/drc/seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	    round="$$round $$seed"; seed=$$((seed + 1)); \
+	  done; \
+	  for pid in $$pids; do wait $$pid || status=1; done; \
+	  for done_seed in $$round; do \
+	    grep -E "^(PASS|FAIL) +drc" $(ECO2_DIR)/drc/seed$$done_seed.log | sed "s/^/seed $$done_seed: /" \
+	      || { echo "seed $$done_seed: no drc verdict"; status=1; }; \
+	    draws="$$draws seed$$done_seed=$(ECO2_DIR)/drc/seed$$done_seed/drc"; \
+	  done; \
+	  $(KLAYOUT) -zz -r scripts/drc_window_cover.py -rd gds=$(ECO2_PD)/final.gds -rd before=$(REV2_PD)/final.gds \
+	    -rd nets=$(ECO2_PD)/changed_nets.txt -rd draws="$$draws" -rd report=$(ECO2_DRC_MORE_REPORT) || status=1; \
+	  grep -q " 0 unchecked$$" $(ECO2_DRC_MORE_REPORT) && break; \
+	done; \
+	grep -E "^Together|judged by some draw" $(ECO2_DRC_MORE_REPORT); \
+	exit $$status
+
 # The new wires over the faint layout; doc/layout_2_1_eco.png is this
 # picture, scaled down
 .PHONY: eco2-picture

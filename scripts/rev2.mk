@@ -94,6 +94,34 @@ rev2-closure-reports:
 	$(MAKE) --no-print-directory rev2-repair-buffers REV2_CHECK_DB=$(REV2_PD)/9_final.odb || status=1; \
 	exit $$status
 
+# The windows of release 2.0's GDS that the whole run's drc draw and
+# seeds 1 to 6 judged together, and the spare groups that lie in them.
+# Not part of make signoff.
+REV2_DRC_SEEDS  := 1 2 3 4 5 6
+REV2_DRC_REPORT := $(REV2_PD)/reports/rev2_drc_windows.txt
+
+.PHONY: rev2-drc-cover
+
+rev2-drc-cover: $(REV2_PD)/final.gds
+	$(call need,$(REV2_SIGNOFF_DIR)/drc/violations.txt)
+	@mkdir -p $(REV2_DIR)/drc
+	@status=0; pids=""; \
+	for seed in $(REV2_DRC_SEEDS); do \
+	  signoff run $(REV2_CONFIG) --only drc --seed $$seed -j $(DRC_THREADS) --out $(REV2_DIR)/drc/seed$$seed \
+	    > $(REV2_DIR)/drc/seed$$seed.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	draws="default=$(REV2_SIGNOFF_DIR)/drc"; \
+	for seed in $(REV2_DRC_SEEDS); do \
+	  grep -E "^(PASS|FAIL) +drc" $(REV2_DIR)/drc/seed$$seed.log | sed "s/^/seed $$seed: /" \
+	    || { echo "seed $$seed: no drc verdict"; status=1; }; \
+	  draws="$$draws seed$$seed=$(REV2_DIR)/drc/seed$$seed/drc"; \
+	done; \
+	$(KLAYOUT) -zz -r scripts/drc_window_cover.py -rd gds=$(REV2_PD)/final.gds -rd before=- -rd nets=- \
+	  -rd draws="$$draws" -rd report=$(REV2_DRC_REPORT) -rd spares=$(REV2_PD)/final.def || status=1; \
+	grep -E "^Together|spare groups lie" $(REV2_DRC_REPORT); \
+	exit $$status
+
 # ======================================================================
 # Continuous integration
 # ======================================================================

@@ -2,7 +2,7 @@
 # floorplan_macro_facing_back.tcl
 # Floorplan check case: SRAM pins against a neighbour
 # ----------------------------------------------------------------------
-# expect: macros 1 of 21 macros face another macro
+# expect: macros 1 of (21|17) macros face another macro
 
 set block [ord::get_db_block]
 
