@@ -197,7 +197,7 @@ changed net, one window of the clock leaf and one of the AND2's output.
 Seeds 5 and 6 first crashed when the machine's disk filled, and were run
 again after old build folders were removed.
 
-6 Not run or unchecked
+5 Not run or unchecked
 ======================
 
 The seven DRC windows above are unchecked. The sign-off's ``antenna`` check has nothing to judge (the kit states no
