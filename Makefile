@@ -464,3 +464,10 @@ include scripts/eco2_bench.mk
 
 # The four-way derivative in its own outline, in folders of its own
 include scripts/ways4.mk
+
+# ======================================================================
+# Proofs outside CI
+# ======================================================================
+
+# Induction proof of the rewrite's reserved tail cycle, and its case
+include scripts/tail_proof.mk
