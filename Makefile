@@ -276,7 +276,8 @@ ci-group-2: ci-eco1 eco1-bench-fail-cases ci-eco2 eco2-bench-fail-cases
 
 ci-group-3: ci-rev2 rev2-early rev2-floorplan rev2-equivalence
 
-ci-group-4: ci-ways4 ways4-early ways4-ci-floorplan ways4-ci-floorplan-cases ways4-equivalence
+ci-group-4: ci-ways4 ways4-early ways4-ci-floorplan ways4-ci-floorplan-cases ways4-equivalence \
+    ways4-power-sources
 
 ci-signoff:
 	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
@@ -403,7 +404,7 @@ signoff-checks-2.1: eco2-checks eco2-fourstate eco2-floorplan eco2-checks-fail-c
     eco2-layers eco2-leaf eco2-drc-cover
 
 signoff-checks-3.0: ways4-checks ways4-fourstate ways4-floorplan ways4-floorplan-cases ways4-closure-reports \
-    ways4-checks-fail-cases
+    ways4-checks-fail-cases ways4-power-sources
 
 # First 16 hex digits of each release's final DEF and GDS and of its
 # netlist, slow Liberty and LEF views, as the run records list them.

@@ -188,6 +188,10 @@ ways4-power-sources: ways4-synth
 	  || { echo "signoff/power_sources_ways4.toml differs from the grid stage's feed points"; \
 	       diff $(WAYS4_DIR)/power_sources_ways4.toml signoff/power_sources_ways4.toml | head; exit 1; }
 	@echo "signoff/power_sources_ways4.toml matches the grid stage"
+	@sed '0,/\["M9", /s/\["M9", [0-9.]*,/["M9", 0.000,/' signoff/power_sources_ways4.toml > $(WAYS4_DIR)/power_sources_moved.toml
+	@if cmp -s $(WAYS4_DIR)/power_sources_ways4.toml $(WAYS4_DIR)/power_sources_moved.toml; then \
+	  echo "one feed point moved: the comparison passed, but must fail"; exit 1; \
+	else echo "one feed point moved: the comparison failed, as it must"; fi
 
 # ======================================================================
 # Continuous integration
