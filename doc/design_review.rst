@@ -25,6 +25,9 @@ N13 are those of release 2.0's new layout: N1 to N7 were found by a review
 of the change before it was made, and N8 to N13 by its trials. Rows G1 to
 G13 are those of release 2.1's metal-only ECO: G1 to G4 were found by a
 review of the change before it was made, and G5 to G13 while it was made.
+Rows W1 to W14 are those of release 3.0, the four-way derivative in its
+own outline: W1 to W5 were found by a review of the change before it was
+made, and W6 to W14 by its trials and checks (run 017).
 
 ====  ======================================  ========  ======================================  ==========================
 #     Failing case                            Severity  Fix                                     Test or run
@@ -315,6 +318,49 @@ G13   Cut at the hit tree's AND5 output,      serious   The cut goes only on a n
       the weak AND5 drives 38 um to the                 buffer drives, and the final stage      rule check, sign-off
       spare AND2 and misses the transition              fails on a design rule miss on a        ``electrical``, run 014
       limit (91 ps against 80 ps at SS).                changed net.
+W1    An own goal that is missed and listed   serious   Each goal of release 3.0 stands in its  sign-off of release 3.0
+      under a colon in ``signoff/pending``              configuration with its derivation and   with ``--release``, run 018
+      bars ``--release``.                               is met; none is listed as pending.
+W2    CI routes no layout, so it has no       moderate  CI holds release 3.0's segments to      ``make ci`` (group 4),
+      release 2.1 to compare pin segments               release 2.0's placed layout, whose      ``ways4-ci-floorplan``
+      with.                                             ports, pin shapes and order the frozen
+                                                        tables of 2.0 and 2.1 keep.
+W3    The north row and lane 1's banks do     serious   VLAN ways 2 and 3 move to the south     floorplan stage's checks,
+      not fit the new outline at release                edge; lane 1's banks form a facing      floorplan and scan check
+      2.1's gaps.                                       pair of columns in the arm's southeast  ``macros``, run 017
+                                                        corner (specification, section 7.4).
+W4    Goals at release 2.1's figures would    serious   Cells, area and power goals are         sign-off ``goals``,
+      pass a layout that adds more cells                release 2.0's additions and release     run 018
+      and standard-cell power than release              2.1's figures less what the four ways
+      2.0's methods do.                                 take.
+W5    A changed thread count breaks the       moderate  The layout chains run side by side,     ``make release-hashes``,
+      equal hashes of the earlier releases.             each stage at release 2.1's thread      run 018 against run 016
+                                                        count (4 for synthesis, 8 for layout).
+W6    A macro block's halo edge 0.024 um      moderate  Bank blocks and the north VLAN pair     placement drop report,
+      above a rail keeps the M5 straps off              stand at least 0.06 um from every       sign-off ``ir``, run 017
+      it: 2.1% VSS drop at placement.                   rail.
+W7    Legalization put a counter flip-flop    serious   A spare group is added beside every     spare-cell check on 3.0,
+      on an SRAM clock spot 26.8 um from                clock spot out of reach (six groups).   run 017 trial 2
+      the nearest spare group.
+W8    Hold repair at 10 ps past the checks    moderate  Hold repair aims 5 ps past the checks;  sign-off ``goals`` and
+      made 3,150 hold buffers and missed                the ECO stage repairs the rest at zero  ``slack``, run 017 trial 3
+      the cell goal by 128 cells.                       margin.
+W9    The abstract check's samples fell       minor     Samples in a pin's opening are counted  abstract check, case
+      into the pin openings on the notch's              apart; a hole away from the pins still  ``abstract_layer_hole``
+      horizontal edge and called the L open.            fails.
+W10   The clock slew check expected 21 SRAM   minor     The count is a variable, 17 for         clock slew check on 3.0
+      clock pins.                                       release 3.0.
+W11   The floorplan case of a macro facing    minor     The case takes 17 or 21 macros.         ``make ways4-floorplan-cases``
+      back named 21 macros.
+W12   The sign-off's ``pin_order`` sorts      serious   The floorplan and scan check compares   ``make ways4-floorplan``,
+      pins to the nearest box edge and                  each segment by ports, edge of each     cases ``floorplan_segment_*``
+      cannot compare segments across                    L and order with a reference DEF.
+      outlines.
+W13   Four ways may leave RTL lines that      minor     Coverage of the four-way copy needed    sign-off ``coverage`` and
+      no test reaches, or mutants that no               no exclusion beyond the released one;   ``mutants`` on 3.0, run 018
+      test kills.                                       mutants as listed in the README.
+W14   Make runs side by side raced on the     moderate  Key files are written through a name    ``make ci``, ``make signoff``
+      key files that they rewrite.                      of the writing shell's process.
 ====  ======================================  ========  ======================================  ==========================
 
 The last column names the run or report that covers each row. Whether each

@@ -266,21 +266,64 @@ longer (the new flip-flop after ``u_lookup.entry_mac_hit[0]``), so a
 top-level scan pattern set must be generated again. The spare cells that
 the change used are no longer spare and drop out of the list.
 
+1.5 Release 3.0 views
+---------------------
+
+Release 3.0 is release 2.1's function with four MAC ways, laid out anew in
+a smaller outline of its own (block specification, sections 7.4 and 12.6).
+``make views`` writes its views into ``build/ways4/views`` with the same
+scripts. Integration connects the same nets in the same order: every port
+is release 2.1's, and each pin stands in the same segment of the same edge
+of the L, in the same order, at new positions. The table below compares
+the views with release 2.1's (run 018).
+
+=================================  =========  ==============================================
+File                               Changed    Difference
+=================================  =========  ==============================================
+``balloch_txas.lef``               yes        SIZE 213.84 x 171.18 um, notch corner at
+                                              (149.688, 85.59) um; the same 1,349 signal
+                                              pins in the same segments and order, at new
+                                              positions; VDD and VSS on the new M9 straps
+``grade.tcl``                      no
+``balloch_txas.gds``               yes        every layer
+``balloch_txas.v``                 yes        four MAC ways, 49,437 cells and 495 spare
+                                              cells
+``balloch_txas_*.lib``             yes        area 17,466.6 um2 against 20,332.8; arcs
+                                              of the new layout
+``balloch_txas_*.spef``            yes        every net
+``balloch_txas_{func,shift}.sdc``  yes        budgets at the clock ports with the new
+                                              clock trees
+``clock_wiring.txt``               yes        the new clock trees
+``balloch_txas_spares.txt``        yes        495 spare cells in 45 groups
+=================================  =========  ==============================================
+
+The outline and the pin positions change, so the top's floorplan must make
+room for the smaller L and move the block's channels to the new pin
+positions. The segment of each interface keeps its edge and order, so the
+nets reach the block in the same order along each edge (section 3). The
+``PARAMS`` register reads four MAC ways, and the MAC table addresses of
+ways 4 to 7 are unmapped (interface specification, section 3), so software
+that spreads entries over the ways reads the count there. Power at the
+workload falls from 99.95 to 86.03 mW, of which the 17 SRAMs take 55.88 mW
+(run 017, trial 3), and the supply straps and bump sites are the new
+outline's (section 8). Ports, clocks, modes, port budgets, the grade
+set-up, the scan chain count and the reset scheme are unchanged.
+
 2 Outline and keep-outs
 =======================
 
 The origin of the block is the southwest corner of its bounding box. The
-outline is given below.
+outline of releases 1.0 to 2.1 and that of release 3.0 are given below.
 
-==============================  ==============================
-Quantity                        Value
-==============================  ==============================
-Bounding box, LEF SIZE          232.74 x 185.76 um
-Notch, northeast corner         69.82 x 92.88 um
-Inner corner of the L           (162.92, 92.88) um
-Area of the L                   36,748.9 um2
-Outline to the standard rows    1.08 um on every edge
-==============================  ==============================
+==============================  ==============================  ==============================
+Quantity                        Releases 1.0 to 2.1             Release 3.0
+==============================  ==============================  ==============================
+Bounding box, LEF SIZE          232.74 x 185.76 um              213.84 x 171.18 um
+Notch, northeast corner         69.82 x 92.88 um                64.15 x 85.59 um
+Inner corner of the L           (162.92, 92.88) um              (149.688, 85.59) um
+Area of the L                   36,748.9 um2                    31,114.4 um2
+Outline to the standard rows    1.08 um on every edge           1.08 um on every edge
+==============================  ==============================  ==============================
 
 Because a LEF macro has only a rectangular size, the abstract gives the
 bounding box as its SIZE and shows the L by its obstructions. These cover
@@ -349,6 +392,29 @@ horizontal one: ``tdata[0]`` to ``tdata[255]``, ``tkeep[0]`` to
 ``core_clk``, ``core_rst_n``, ``mgmt_clk`` and ``mgmt_rst_n`` first, then
 the ``reg_*`` ports and the ``scan_*`` ports, each group in dictionary
 order. The supply pins are the M9 straps of section 8.
+
+Release 3.0 keeps every segment's edge, ports and order, and the
+floorplan and scan check holds each of them to release 2.1's. Its pins
+stand at the positions below (run 017, trial 3).
+
+=========================  ================  =====  ============  =============  ==================  ========================
+Segment                    Ports             Pins   Layer         Edge           Span                Pitch (um)
+=========================  ================  =====  ============  =============  ==================  ========================
+West, south half           ``sch0_*``        307    M4            x = 0          y 2.988 to 82.572   0.240 or 0.288,
+                                                                                                     mean 0.260
+West, north half           ``sch1_*``        307    M4            x = 0          y 88.572 to         0.240 or 0.288,
+                                                                                 168.204             mean 0.260
+Notch, vertical edge       ``mac0_*``        307    M4            x = 149.688    y 88.572 to         0.240 or 0.288,
+                                                                                 168.204             mean 0.260
+Notch, horizontal edge     ``mac1_*``        307    M5 and M7     y = 85.59      x 152.700 to        mean 0.190
+                                                    in turn                      210.828
+North, northwest corner    clocks, resets,   121    M5            y = 171.18     x 2.988 to 31.788   0.240
+                           ``reg_*``,
+                           ``scan_*``
+=========================  ================  =====  ============  =============  ==================  ========================
+
+No macro stands below the horizontal notch edge in release 3.0, so its
+segment runs to 3.0 um from the east edge.
 
 4 Clocks
 ========
@@ -551,6 +617,13 @@ every strap of its net beneath it. This gives 26 VDD and 20 VSS bump sites
 inside the L, feeding 78 and 56 points on the straps (run 008). Integration
 must confirm the pitch, the pad size and the sites, because a sparser feed
 raises the drop.
+
+Release 3.0 has the same grid on its own outline, and its bump sites
+follow the same rule from its own origin: they feed 70 points on the VDD
+straps and 48 on the VSS straps (``signoff/power_sources_ways4.toml``,
+generated from its grid stage). Its static drop is 1.26% (8.80 mV, run
+017, trial 3) on the worst rail, and its power at the workload 86.03 mW,
+of which the 17 SRAMs take 55.88 mW.
 
 The limit is a static drop of 2% on each rail, or 14 mV at the nominal
 0.7 V, for the supply path as a whole. The drops of the levels add, and

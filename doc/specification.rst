@@ -684,6 +684,69 @@ of the column of lane 1 counter banks below the notch's east part. The north
 segment starts 3 um from the west edge. Each pin is 0.096 um long and ends
 on its edge.
 
+7.4 Release 3.0
+---------------
+
+Release 3.0 is the same function at ``MAC_WAYS`` = 4, with 17 macros, in an
+outline of its own drawn by the rule of section 7.1 from its own first
+synthesis. Its RTL differs from release 2.1's only in that parameter, so
+the outline was fixed at that synthesis. The derivation is given below.
+
+==============================  ==================================
+Quantity                        Release 3.0
+==============================  ==================================
+Standard-cell area              7,222 um2 (flip-flops as scan twins)
+Macro area                      8,507 um2 (17 macros)
+Bounding box                    213.84 x 171.18 um (0.801)
+Notch                           64.15 x 85.59 um
+L-shaped core                   30,287 um2
+Starting utilization            51.9%
+Die area                        36,605 um2
+==============================  ==================================
+
+The pin segments keep release 2.1's edges, ports and order. The west halves
+and the vertical edge of the notch are 85.6 um long, so a segment with its
+3 um ends spans 79.6 um and M4 holds its 307 pins at 0.24 and 0.288 um. No
+macro stands below the horizontal edge of the notch, so its segment takes
+the whole edge on M5 and M7 in turn, at a wider mean pitch than release
+2.1's. The segments are given below.
+
+========================  ======================  ======  =========  =============  ===============
+Segment                   Ports                   Pins    Layers     Pitch (um)     Segment length
+========================  ======================  ======  =========  =============  ===============
+West, south half          ``sch0_*``              307     M4         0.24, 0.288    79.58 um
+West, north half          ``sch1_*``              307     M4         0.24, 0.288    79.63 um
+Notch, vertical edge      ``mac0_*``              307     M4         0.24, 0.288    79.63 um
+Notch, horizontal edge    ``mac1_*``              307     M5, M7     mean 0.190     58.13 um
+North, northwest corner   clocks, resets,         121     M5         0.24           28.80 um
+                          ``reg_*``, ``scan_*``
+========================  ======================  ======  =========  =============  ===============
+
+The regions of section 7.2 hold, and three macro groups are arranged anew
+because they do not fit this outline at release 2.1's gaps.
+
+==============================  =============================================================
+Macros                          Release 3.0
+==============================  =============================================================
+Policy SRAM and MAC ways        south edge, the policy SRAM facing the west strip, then two
+                                facing pairs of MAC ways
+VLAN ways 2 and 3               south edge, a facing pair after the MAC ways: the north row
+                                from the north segment through two VLAN pairs and lane 0's
+                                bank block to the strip in front of the ``mac0`` segment
+                                needs 217 um, against 213.8 um
+VLAN ways 0 and 1               north edge, a facing pair after the north segment
+Lane 0 counter banks            north edge, a facing pair of columns of two, as in release 2.1
+Lane 1 counter banks            the arm's southeast corner, a facing pair of columns of two:
+                                four banks with their gaps stand 87.8 um tall, the arm 83.4 um
+Notch, horizontal segment       the whole edge, with no bank column below it
+==============================  =============================================================
+
+A block of macros whose halo edge falls within 0.06 um of a rail keeps
+the core grid's M5 straps off that rail, which then feeds its row only
+from beyond the block (a drop of 2.1% at placement in the first trial). The
+bank blocks and the north VLAN pair therefore stand on the 0.048 um macro
+grid at least 0.06 um from every rail.
+
 8 Power grid
 ============
 
@@ -760,6 +823,8 @@ Layout of run 003                     12,104                    69,615
 Layout of run 006                     12,104                    56,042
 Layout of run 008                     12,104                    56,708
 Release 2.0, layout of run 013        12,104                    49,913
+Release 3.0, synthesis at 4 ways      11,981                    38,856
+Release 3.0, layout of run 018        11,981                    49,437
 ====================================  ========================  ================
 
 The lanes include the slices, parser, holding pipeline, verdict FIFO and
@@ -937,6 +1002,9 @@ Release  Change                                    Layout
 2.1      policy bit 50 turns the spoof check off   metal-only ECO 2 on the 2.0
          for its VF (section 2.4)                  layout, from spare cells
                                                    (section 12.5)
+3.0      release 2.1's function at ``MAC_WAYS``    new layout in its own outline,
+         = 4                                       same pin segments (sections
+                                                   7.4 and 12.6)
 =======  ========================================  ===============================
 
 Release 1.1 changes nothing else. The verdict order, the counters, the
@@ -1090,4 +1158,44 @@ its wires exactly. The changed nets are routed on M2 to M4, the lowest
 range that reaches the policy SRAM's pins on M4, so that few masks
 change. The spare-cell check reads the used cells from the ECO's list,
 and the 48 spare groups left still hold a tied flip-flop each.
+
+12.6 Release 3.0
+----------------
+
+Release 3.0 is a derivative for a lower-cost SmartNIC: release 2.1's
+function with four MAC allow-list ways, which section 2.9 allows, and the
+throughput unchanged. The ``PARAMS`` register reads four ways, and the
+MAC table addresses of ways 4 to 7 are unmapped, as the interface
+specification gives for a way at or above ``MAC_WAYS`` (section 3). Its
+sources are release 2.1's patched copy with ``MAC_WAYS`` set to 4, made
+on a copy by make, and its netlist comes from the released synthesis
+script. ``entry_spoof_check_off`` is a synthesized register here. The
+outline, pins and macros are those of section 7.4, and the ports, limits,
+clocks and modes are the released block's.
+
+The layout keeps release 2.0's methods: drivers sized before transition
+repair, high-fan-out nets split behind strong buffers, the scan enable
+tree of BUFx8, a region for each output slice in front of its segment,
+and spare groups on a 30 um grid (section 12.3). Every place that these
+methods name is derived from the outline and the macros. The layout
+differs as follows:
+
+- Hold repair aims 5 ps past the checks, against release 2.0's 10 ps. At
+  10 ps a trial held 3,150 hold buffers and missed the cell goal by 128
+  cells (run 017). The ECO stage still repairs at zero margin on the
+  extracted layout.
+- A spare group is added beside every SRAM clock spot that lies beyond
+  25 um of all groups, because legalization may place a flip-flop there
+  (six groups, 45 in all).
+
+The release is held to goals of its own, each derived from release 2.0's
+methods so that a regression in them cannot hide behind the four removed
+ways: placed cells without the spare cells at most 49,568 (the 38,856
+synthesized cells plus the 10,712 that release 2.0 added to its 39,201);
+standard-cell area without the spare cells below 9,178.0 um2 (release
+2.1's 9,266.0 um2 less the 88.0 um2 that ways 4 to 7 take in the two
+synthesized netlists); power at the workload below 86.60 mW (release
+2.1's 99.95 mW less the 13.35 mW that its power report gives the four
+removed ``fakeram_256x64``); and setup slack at SS in ``func`` of at least
++50 ps.
 
