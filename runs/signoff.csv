@@ -61,3 +61,20 @@ balloch_txas_rev2,setup_slack_ns,0.109853
 balloch_txas_rev2,synth_cells,39201
 balloch_txas_rev2,timed_endpoints,63364
 balloch_txas_rev2,wire_length_um,486472
+balloch_txas_ways4,bench_beats_per_cycle,1
+balloch_txas_ways4,bench_latency_cycles,11
+balloch_txas_ways4,cell_area_um2,9210.97
+balloch_txas_ways4,core_area_um2,35778.2
+balloch_txas_ways4,die_area_um2,36605.1
+balloch_txas_ways4,excepted_endpoints,3500
+balloch_txas_ways4,exceptions,21
+balloch_txas_ways4,function_cell_area_um2,9156.52
+balloch_txas_ways4,function_cells,49437
+balloch_txas_ways4,hold_slack_ns,0.004317
+balloch_txas_ways4,max_delays_ns,15
+balloch_txas_ways4,period_ns,1
+balloch_txas_ways4,power_mw,86.0344
+balloch_txas_ways4,setup_slack_ns,0.067062
+balloch_txas_ways4,synth_cells,38856
+balloch_txas_ways4,timed_endpoints,62443
+balloch_txas_ways4,wire_length_um,461054
