@@ -69,8 +69,8 @@ SYNTH_INPUTS := $(RTL_FILES) $(FUNC_SDC) $(GRADE_TCL) tools/synth.tcl tools/tool
 
 $(SYNTH_DIR)/synth.key: $(SYNTH_INPUTS) FORCE
 	@mkdir -p $(SYNTH_DIR)
-	@sha256sum $(SYNTH_INPUTS) > $@.$$$$; \
-	  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+	@sha256sum $(SYNTH_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.key
 	rm -rf $(SYNTH_DIR)/stages
