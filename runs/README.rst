@@ -31,4 +31,7 @@ Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area
 013     ac24366     release 2.0   +109.9  0        +7.7    0         0      9,325    ``013_release_2_0.rst``
 014     e573571     ECO 2         +109.8  0        +7.6    0         0      9,325    ``014_eco2.rst``
 015     350afc8     release 2.1   +109.8  0        +7.6    0         0      9,325    ``015_release_2_1.rst``
+016     2fe249e     release 2.1   +109.8  0        +7.6    0         0      9,325    ``016_release_2_1.rst``
+017     d3e9415     3.0 trials    +67.1   0        +4.3    0         0      9,211    ``017_ways4_trials.rst``
+018     c9a0346     release 3.0   +67.1   0        +4.3    0         0      9,211    ``018_release_3_0.rst``
 ======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
