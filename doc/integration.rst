@@ -307,7 +307,21 @@ that spreads entries over the ways reads the count there. Power at the
 workload falls from 99.95 to 86.03 mW, of which the 17 SRAMs take 55.88 mW
 (run 017, trial 3), and the supply straps and bump sites are the new
 outline's (section 8). Ports, clocks, modes, port budgets, the grade
-set-up, the scan chain count and the reset scheme are unchanged.
+set-up, the scan chain count and the reset scheme are unchanged; the
+chain lengths are new (section 7).
+
+The clock trees are new, so the mean arrival at the port registers, to
+which the top balances its own (section 4), moves as below (sign-off of
+run 018, ``func``).
+
+==============  ======  ================  ================
+Clock           Corner  Release 2.1       Release 3.0
+==============  ======  ================  ================
+``core_clk``    SS      281.0 ps          289.4 ps
+``core_clk``    FF      176.7 ps          179.9 ps
+``mgmt_clk``    SS      117.6 ps          98.4 ps
+``mgmt_clk``    FF      72.7 ps           61.9 ps
+==============  ======  ================  ================
 
 2 Outline and keep-outs
 =======================
@@ -562,6 +576,11 @@ Each flip-flop takes its scan input from the inverted output of the one
 before it. ``scan_out[i]`` therefore returns the bit shifted into
 ``scan_in[i]`` a chain length earlier, inverted on chains 0 to 14, whose
 lengths are odd, and true on chain 15.
+
+Release 3.0 holds 11,976 scan flip-flops in the same 16 chains: 793 each
+on chains 0 to 13, 784 on chain 14 and 90 on chain 15 (run 018). Chain 14
+has an even length there, so ``scan_out[14]`` returns its bit true, and
+only chains 0 to 13 invert.
 
 In the functional mode the top must hold ``scan_mode`` and ``scan_en`` low.
 A test runs as follows:
