@@ -87,42 +87,41 @@ The sign-off's drc judges 92 of the die's 456 windows in a draw (a grid of
 24 by 19 windows of 9.70 by 9.78 um), and the seed fixes the draw. After
 the whole run's draw and seeds 1 to 4 of ``make signoff`` had judged 9 of
 the 17 windows that hold ECO 2's new wires, ``make eco2-drc-more`` ran
-seeds 5 to 24 on this build's GDS of release 2.1, three to five draws side
-by side with 3 threads each, and wrote the record after every round. It
-ran from a checkout of the later commits that hold the target, with
-``build/`` still this build's. One of them held a changed synthesis key
-recipe, so release 2.1's copy was synthesized again, which wrote the same
-netlist byte for byte, and no layout stage ran again. Every draw judged no
-marker (25 draws in all). The draws stopped after seed 24, when the time
-set for this release's build ran out; seeds 25 to 39 were not drawn, and 3
-windows remain unchecked. ``make eco2-drc-more`` resumes from the seeds
-already drawn.
+seeds 5 to 39 on this build's GDS of release 2.1, three to ten draws side
+by side with 2 or 3 threads each, and wrote the record after every round.
+Seeds 30 to 34 first stopped at once when the machine's disk filled; old
+build folders were removed and the five were drawn again. It ran from a
+checkout of the later commits that hold the target, with ``build/`` still
+this build's. One of them held a changed synthesis key recipe, so release
+2.1's copy was synthesized again, which wrote the same netlist byte for
+byte, and no layout stage ran again. Every draw judged no marker (40 draws
+in all). After the 40 draws, 2 windows remain unchecked.
 
 ``scripts/drc_window_cover.py`` placed each judged window of every draw on
-the grid. Together the draws judged 317 of the 456 windows, so they do
+the grid. Together the draws judged 342 of the 456 windows, so they do
 not spread evenly: draws of 92 windows chosen without bias would have
 reached nearly every window by now. The 17 windows that hold new wires:
 
 .. code-block:: text
 
     Window     Box um                             Judged by                Nets
-      2,0      (19.39, 0.00) to (29.09, 9.78)     unchecked                _12667_
+      2,0      (19.39, 0.00) to (29.09, 9.78)     seed28                   _12667_
       2,1      (19.39, 9.78) to (29.09, 19.55)    seed10                   _12667_
       3,0      (29.09, 0.00) to (38.79, 9.78)     unchecked                _12667_
       4,0      (38.79, 0.00) to (48.49, 9.78)     seed19                   _12667_
-      5,0      (48.49, 0.00) to (58.19, 9.78)     default seed21           _12667_
-      5,1      (48.49, 9.78) to (58.19, 19.55)    seed1 seed4              _12667_
-      5,2      (48.49, 19.55) to (58.19, 29.33)   seed1 seed4 seed24       _12667_
-      6,2      (58.19, 19.55) to (67.88, 29.33)   seed1                    _12667_
-      6,3      (58.19, 29.33) to (67.88, 39.11)   seed1 seed5 seed18       _12667_
-      6,4      (58.19, 39.11) to (67.88, 48.88)   seed6 seed8 seed11 seed20 _12667_ eco2_spoof_check_off_n
+      5,0      (48.49, 0.00) to (58.19, 9.78)     default seed21 seed26    _12667_
+      5,1      (48.49, 9.78) to (58.19, 19.55)    seed1 seed4 seed26 seed32 _12667_
+      5,2      (48.49, 19.55) to (58.19, 29.33)   seed1 seed4 seed24 seed30 seed39 _12667_
+      6,2      (58.19, 19.55) to (67.88, 29.33)   seed1 seed28             _12667_
+      6,3      (58.19, 29.33) to (67.88, 39.11)   seed1 seed5 seed18 seed28 _12667_
+      6,4      (58.19, 39.11) to (67.88, 48.88)   seed6 seed8 seed11 seed20 seed34 _12667_ eco2_spoof_check_off_n
       7,4      (67.88, 39.11) to (77.58, 48.88)   seed8                    _11490_ _12667_ clknet_leaf_373_core...
-      8,4      (77.58, 39.11) to (87.28, 48.88)   default seed10 seed13 seed14 _11490_ clknet_leaf_373_core_clk...
-      8,5      (77.58, 48.88) to (87.28, 58.66)   default                  clknet_leaf_373_core_clk
+      8,4      (77.58, 39.11) to (87.28, 48.88)   default seed10 seed13 seed14 seed29 seed37 _11490_ clknet_lea...
+      8,5      (77.58, 48.88) to (87.28, 58.66)   default seed25 seed31    clknet_leaf_373_core_clk
       8,6      (77.58, 58.66) to (87.28, 68.44)   unchecked                clknet_leaf_373_core_clk
       9,2      (87.28, 19.55) to (96.97, 29.33)   seed9 seed12             eco2_no_hit_and_check
       9,3      (87.28, 29.33) to (96.97, 39.11)   seed1 seed6 seed22       eco2_no_hit_and_check
-      9,4      (87.28, 39.11) to (96.97, 48.88)   default seed4 seed9 seed11 seed14 seed17 seed19 seed21 _11490...
+      9,4      (87.28, 39.11) to (96.97, 48.88)   default seed4 seed9 seed11 seed14 seed17 seed19 seed21 seed26...
 
 For release 2.0, ``make rev2-drc-cover`` ran seeds 1 to 6 on this build's
 GDS of release 2.0 (six side by side, 2 threads each), all without a
@@ -172,8 +171,7 @@ abstraction; the sign-off's draw still lists it as a survivor.
 
 Only one lane was proved, and a reset in mid-traffic, the sweep's own
 assertion and the lookup's order and latency are outside the proof. The
-SRAM timing, power and IR drop rest on typical views and 3 mW a macro. 3
-of the 17 windows over ECO 2's wires were judged by none of the 25 draws
-and are unchecked: (2,0) at (19.39, 0.00) to (29.09, 9.78), (3,0) at
-(29.09, 0.00) to (38.79, 9.78), (8,6) at (77.58, 58.66) to (87.28, 68.44).
-Seeds 25 to 39 were not drawn.
+SRAM timing, power and IR drop rest on typical views and 3 mW a macro. 2
+of the 17 windows over ECO 2's wires were judged by none of the 40 draws
+and are unchecked: (3,0) at (29.09, 0.00) to (38.79, 9.78), (8,6) at
+(77.58, 58.66) to (87.28, 68.44).
