@@ -127,7 +127,11 @@ proc set_timing_derate {args} {
 }
 set derates {}
 set ::clock_tree_built $routed
-read_sdc constraints/balloch_txas_func.sdc
+set constraints constraints/balloch_txas_func.sdc
+if {[info exists ::env(CHECK_SDC)] && $::env(CHECK_SDC) ne ""} {
+  set constraints $::env(CHECK_SDC)
+}
+read_sdc $constraints
 if {![dict size $derates]} {
   fail "the constraints apply no derate"
 }
@@ -574,7 +578,7 @@ if {$corner eq "FF"} {
   set out [open $folder/path_classes.txt w]
   puts $out "Worst paths by class"
   puts $out "Layout      $::env(CHECK_DB)"
-  puts $out "Mode        func, constraints/balloch_txas_func.sdc"
+  puts $out "Mode        func, $constraints"
   puts $out "Setup       [dict get $setup corner], a session of its own"
   puts $out "Hold        [dict get $hold corner], a session of its own"
   puts $out "Derates     [dict get $setup derates]"

@@ -29,7 +29,7 @@ path-classes:
 	@rm -f $(CLOSURE_DIR)/path_classes_SS.tsv $(CLOSURE_DIR)/path_classes_FF.tsv $(CLOSURE_DIR)/path_classes.txt
 	@for corner in SS FF; do \
 	  log=$(CLOSURE_DIR)/logs/path_classes_$$corner.log; \
-	  CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_REPORT_DIR=$(CLOSURE_DIR) \
+	  CHECK_DB=$(CHECK_DB) CHECK_CORNER=$$corner CHECK_REPORT_DIR=$(CLOSURE_DIR) CHECK_SDC=$(CHECK_SDC) \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/path_classes.tcl > $$log 2>&1 \
 	    || { grep -E "^(FAIL|Error)" $$log || tail -5 $$log; exit 1; }; \
 	done
