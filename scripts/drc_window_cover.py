@@ -5,9 +5,11 @@
 
 # Run as: klayout -zz -r scripts/drc_window_cover.py -rd gds=FINAL.gds
 #   -rd before=START.gds -rd nets=changed_nets.txt -rd draws="NAME=DRC_FOLDER ..." -rd report=FILE
-#   [-rd spares=FINAL.def]
-# With nets set to "-" only the union of the judged windows is given, and
-# with spares the windows that hold each spare group.
+#   [-rd spares=FINAL.def] [-rd macros="LABEL=REGEX ..." -rd lefs=LEF_DIR]
+# With nets set to "-" only the union of the judged windows is given,
+# with spares the windows that hold each spare group, and with macros
+# the windows over the macros whose instance names match each pattern
+# (boxes from the DEF's places and the masters' LEF sizes).
 # The sign-off's drc cuts the die into a grid of windows of at most 10 um
 # a side (24 by 19 here, 456 windows) and judges some of them in a draw,
 # each clipped into windowN.gds. A judged window is placed on the grid
@@ -141,6 +143,36 @@ if "spares" in globals() and spares:
     if not groups:
         raise RuntimeError(f"drc_window_cover: {spares} places no spare cell")
 
+# Macro rows as the boxes of their instances in the final DEF
+macro_rows = []
+if "macros" in globals() and macros:
+    if not spares:
+        raise RuntimeError("drc_window_cover: macros need spares=FINAL.def for the places")
+    sizes = {}
+    for item in macros.split():
+        label, pattern = item.split("=", 1)
+        boxes = []
+        for match in re.finditer(r"- (\S+) (\S+) \+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) (\S+) ;", section.group(1)):
+            name = match.group(1).replace("\\", "")
+            if not re.fullmatch(pattern, name):
+                continue
+            master = match.group(2)
+            if master not in sizes:
+                path = os.path.join(lefs, master + ".lef")
+                with open(path) as handle:
+                    found = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+)", handle.read())
+                if not found:
+                    raise RuntimeError(f"drc_window_cover: {path} gives no SIZE")
+                sizes[master] = (float(found.group(1)), float(found.group(2)))
+            width, height = sizes[master]
+            if match.group(5) not in ("N", "S", "FN", "FS"):
+                width, height = height, width
+            x, y = int(match.group(3)) / scale, int(match.group(4)) / scale
+            boxes.append((name, pya.DBox(x, y, x + width, y + height)))
+        if not boxes:
+            raise RuntimeError(f"drc_window_cover: no macro of {spares} matches {pattern}")
+        macro_rows.append((label, boxes))
+
 draw_list = []
 for item in draws.split():
     name, folder = item.split("=", 1)
@@ -191,6 +223,16 @@ with open(report, "w") as out:
             out.write(f"{group:<6d} {' '.join(f'{c},{r}' for c, r in places):16s} "
                       f"{(' '.join(judges) if judges else 'unchecked')}{'' if whole or not judges else ' (in part)'}\n")
         out.write(f"\n{judged_groups} of {len(groups)} spare groups lie wholly in judged windows\n")
+    for label, boxes in macro_rows:
+        places = set()
+        for name, box in boxes:
+            places |= windows_over(box)
+        left = sorted(place for place in places if place not in union)
+        out.write(f"\nMacros {label}: {len(boxes)} macros over {len(places)} windows, "
+                  f"{len(places) - len(left)} judged, {len(left)} unjudged\n")
+        for name, box in boxes:
+            out.write(f"  {name} ({box.left:.2f}, {box.bottom:.2f}) to ({box.right:.2f}, {box.top:.2f})\n")
+        out.write(f"  unjudged: {' '.join(f'{c},{r}' for c, r in left) or 'none'}\n")
 if changed:
     print(f"drc_window_cover: {len(wired) - len(unchecked)} of {len(wired)} windows with changed wires judged, "
           f"{len(union)} of {columns * rows} windows judged in all, report in {report}")
