@@ -248,8 +248,9 @@ CI_DIR := build/ci
 #   3. release 2.0's function checks, early sign-off, floorplan and scan
 #      check and the proof of its placed netlist;
 #   4. the same for release 3.0, whose pin segments are held to release
-#      2.0's placed layout.
-CI_GROUPS := 1 2 3 4
+#      2.0's placed layout;
+#   5. the same for release 4.0, with its mutants and coverage.
+CI_GROUPS := 1 2 3 4 5
 
 ci:
 	@mkdir -p $(CI_DIR)/logs
@@ -267,7 +268,7 @@ ci:
 	done; \
 	exit $$status
 
-ci-prepare: place eco1-synth eco2-src rev2-place ways4-place
+ci-prepare: place eco1-synth eco2-src rev2-place ways4-place speed-place
 
 ci-group-1: ci-signoff ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate \
     bench-fail-cases stream-fail-cases
@@ -278,6 +279,8 @@ ci-group-3: ci-rev2 rev2-early rev2-floorplan rev2-equivalence
 
 ci-group-4: ci-ways4 ways4-early ways4-ci-floorplan ways4-ci-floorplan-cases ways4-equivalence \
     ways4-power-sources
+
+ci-group-5: ci-speed speed-early speed-ci-floorplan speed-ci-floorplan-cases speed-equivalence
 
 ci-signoff:
 	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
@@ -322,21 +325,21 @@ SIGNOFF_DIR := build/signoff/balloch_txas
 # Release 1.0 from synthesis to GDS with its repair ECO, release 1.1's
 # reference netlist and ECO on that layout, release 2.0's new layout of
 # release 1.1, release 2.1's reference netlist and metal-only ECO on
-# release 2.0, and release 3.0's four-way layout. Each then gets the
-# sign-off command with the release bars, the project's own measurements
-# and their failing cases; 1.0, 2.0 and 3.0 also their closure reports
-# (1.0 with the stream case), 1.1 and 2.1 their bench cases, 2.0, 2.1
-# and 3.0 the spare-cell check and the floorplan and scan check, 2.1 the
-# records of its layers, clock leaf and DRC windows, and 3.0 its pin
-# segments against release 2.1's. Any failure fails the target, after
-# all have run.
+# release 2.0, release 3.0's four-way layout and release 4.0's layout
+# at 833 ps. Each then gets the sign-off command with the release bars,
+# the project's own measurements and their failing cases; 1.0, 2.0, 3.0
+# and 4.0 also their closure reports (1.0 with the stream case), 1.1 and
+# 2.1 their bench cases, 2.0, 2.1, 3.0 and 4.0 the spare-cell check and
+# the floorplan and scan check, 2.1 the records of its layers, clock
+# leaf and DRC windows, and 3.0 and 4.0 their pin segments against
+# release 2.1's. Any failure fails the target, after all have run.
 #
-# The three chains of layouts are built side by side, each stage at the
+# The four chains of layouts are built side by side, each stage at the
 # thread count of the release build. The sign-offs run one at a time,
 # since one takes most of the machine's memory; each release's own
 # checks run beside the next release's sign-off, one release after the
 # other.
-SIGNOFF_RELEASES := 1.0 1.1 2.0 2.1 3.0
+SIGNOFF_RELEASES := 1.0 1.1 2.0 2.1 3.0 4.0
 SIGNOFF_RUN_DIR  := build/signoff/run
 
 .PHONY: signoff signoff-layouts $(addprefix signoff-run-,$(SIGNOFF_RELEASES)) \
@@ -365,11 +368,12 @@ signoff: signoff-layouts
 
 signoff-layouts:
 	@mkdir -p $(SIGNOFF_RUN_DIR)
-	@$(MAKE) --no-print-directory synth eco1-synth eco2-synth ways4-synth
+	@$(MAKE) --no-print-directory synth eco1-synth eco2-synth ways4-synth speed-synth
 	@status=0; pids=""; \
 	$(MAKE) --no-print-directory final eco1-final > $(SIGNOFF_RUN_DIR)/layout_1.log 2>&1 & pids="$$pids $$!"; \
 	$(MAKE) --no-print-directory rev2-final eco2-final > $(SIGNOFF_RUN_DIR)/layout_2.log 2>&1 & pids="$$pids $$!"; \
 	$(MAKE) --no-print-directory ways4-final > $(SIGNOFF_RUN_DIR)/layout_3.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory speed-final > $(SIGNOFF_RUN_DIR)/layout_4.log 2>&1 & pids="$$pids $$!"; \
 	chain=0; \
 	for pid in $$pids; do \
 	  chain=$$((chain + 1)); \
@@ -393,6 +397,9 @@ signoff-run-2.1:
 signoff-run-3.0:
 	signoff run $(WAYS4_CONFIG) --release --out $(WAYS4_SIGNOFF_DIR)
 
+signoff-run-4.0:
+	signoff run $(SPEED_CONFIG) --release --out $(SPEED_SIGNOFF_DIR)
+
 signoff-checks-1.0: checks fourstate closure-reports checks-fail-cases closure-reports-fail-cases stream-fail-cases
 
 signoff-checks-1.1: eco1-checks eco1-fourstate eco1-checks-fail-cases eco1-bench-fail-cases
@@ -406,12 +413,15 @@ signoff-checks-2.1: eco2-checks eco2-fourstate eco2-floorplan eco2-checks-fail-c
 signoff-checks-3.0: ways4-checks ways4-fourstate ways4-floorplan ways4-floorplan-cases ways4-closure-reports \
     ways4-checks-fail-cases ways4-power-sources
 
+signoff-checks-4.0: speed-checks speed-fourstate speed-floorplan speed-floorplan-cases speed-closure-reports \
+    speed-checks-fail-cases
+
 # First 16 hex digits of each release's final DEF and GDS and of its
 # netlist, slow Liberty and LEF views, as the run records list them.
 # The views come from make views; a file not built is named so.
 RELEASE_FOLDERS = 1.0:$(PD_DIR):build/views 1.1:$(ECO1_PD):$(ECO1_DIR)/views \
                    2.0:$(REV2_PD):$(REV2_DIR)/views 2.1:$(ECO2_PD):$(ECO2_DIR)/views \
-                   3.0:$(WAYS4_PD):$(WAYS4_DIR)/views
+                   3.0:$(WAYS4_PD):$(WAYS4_DIR)/views 4.0:$(SPEED_PD):$(SPEED_DIR)/views
 
 .PHONY: release-hashes
 
@@ -465,6 +475,7 @@ include scripts/eco2_bench.mk
 
 # The four-way derivative in its own outline, in folders of its own
 include scripts/ways4.mk
+include scripts/ways4_drc.mk
 
 # ======================================================================
 # Release 4.0

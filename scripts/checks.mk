@@ -31,6 +31,12 @@ endef
 CORNERS := SS FF TT
 MODES   := func shift
 
+# Functional constraints of the layout under check; a speed grade names
+# its own
+FUNC_MODE_SDC ?= constraints/balloch_txas_func.sdc
+MODE_SDC_func  = $(FUNC_MODE_SDC)
+MODE_SDC_shift = constraints/balloch_txas_shift.sdc
+
 # Layout checks run in the router's shell on OpenROAD commands
 define run_check
 	@mkdir -p $(CHECKS_DIR)/logs
@@ -103,7 +109,7 @@ clock-slew:
 	@mkdir -p $(CHECKS_DIR)/clock_slew $(CHECKS_DIR)/logs
 	@rm -f $(CLOCK_SLEW_RUNS:%=$(CHECKS_DIR)/clock_slew/%.txt)
 	@for run in $(CLOCK_SLEW_RUNS); do \
-	  CHECK_DB=$(CHECK_DB) CHECK_CORNER=$${run%_*} CHECK_MODE=$${run#*_} \
+	  CHECK_DB=$(CHECK_DB) CHECK_CORNER=$${run%_*} CHECK_MODE=$${run#*_} CHECK_FUNC_SDC=$(FUNC_MODE_SDC) \
 	  CHECK_REPORT=$(CHECKS_DIR)/clock_slew/$$run.txt \
 	    $(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_slew.tcl \
 	    > $(CHECKS_DIR)/logs/clock_slew_$$run.log 2>&1; \
@@ -271,7 +277,7 @@ $(VIEWS_DIR)/$(VIEW_NAME).v: $(VIEW_KEY) scripts/netlist_from_db.tcl
 
 # The models are written from the functional constraints without their
 # driving cells, which would add the input driver to every arc
-$(VIEWS_DIR)/work/$(VIEW_NAME)_model.sdc: constraints/balloch_txas_func.sdc
+$(VIEWS_DIR)/work/$(VIEW_NAME)_model.sdc: $(FUNC_MODE_SDC)
 	@mkdir -p $(@D)
 	@grep -q '^set_driving_cell' $< || { echo "$< has no set_driving_cell line to take out"; exit 1; }
 	@grep -v '^set_driving_cell' $< > $@
@@ -289,8 +295,8 @@ $(VIEWS_DIR)/$(VIEW_NAME)_%.lib $(VIEWS_DIR)/$(VIEW_NAME)_%.spef &: $(VIEW_KEY) 
 	  > $(VIEWS_DIR)/work/timing_$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/work/timing_$*.log; exit 1; }
 
 $(VIEWS_DIR)/$(VIEW_NAME)_%.sdc: $(VIEW_KEY) $(VIEWS_DIR)/$(VIEW_NAME)_SS.spef $(VIEWS_DIR)/$(VIEW_NAME)_FF.spef \
-    constraints/balloch_txas_%.sdc constraints/grade.tcl scripts/write_mode_sdc.tcl scripts/corner_views.tcl
-	@VIEW_DB=$(CHECK_DB) VIEW_MODE=$* VIEW_DIR=$(VIEWS_DIR) \
+    $(MODE_SDC_func) $(MODE_SDC_shift) constraints/grade.tcl scripts/write_mode_sdc.tcl scripts/corner_views.tcl
+	@VIEW_DB=$(CHECK_DB) VIEW_MODE=$* VIEW_DIR=$(VIEWS_DIR) VIEW_FUNC_SDC=$(FUNC_MODE_SDC) \
 	  VIEW_SPEF_SS=$(VIEWS_DIR)/$(VIEW_NAME)_SS.spef VIEW_SPEF_FF=$(VIEWS_DIR)/$(VIEW_NAME)_FF.spef \
 	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/write_mode_sdc.tcl \
 	  > $(VIEWS_DIR)/work/sdc_$*.log 2>&1 || { tail -5 $(VIEWS_DIR)/work/sdc_$*.log; exit 1; }

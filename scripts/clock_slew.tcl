@@ -29,7 +29,11 @@ read_corner_views $corner
 # ======================================================================
 
 set ::clock_tree_built 1
-read_sdc constraints/balloch_txas_$mode.sdc
+set constraints constraints/balloch_txas_$mode.sdc
+if {$mode eq "func" && [info exists ::env(CHECK_FUNC_SDC)] && $::env(CHECK_FUNC_SDC) ne ""} {
+  set constraints $::env(CHECK_FUNC_SDC)
+}
+read_sdc $constraints
 
 source $platform_dir/setRC.tcl
 

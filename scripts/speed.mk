@@ -102,17 +102,139 @@ speed-final: speed-synth
 	@$(SPEED_MAKE) final
 
 # ======================================================================
-# Reports
+# Own checks, reports and views of the release 4.0 layout
 # ======================================================================
 
-# Worst path of each class at the speed grade's period, on the placed
-# layout (SPEED_CHECK_DB names another stage's database)
-SPEED_CHECK_DB ?= $(SPEED_PD)/5_place.odb
+# Release 2.0's spare groups, from the same floorplan
+SPEED_SPARES := $(REV2_SPARES)
 
-.PHONY: speed-path-classes
+SPEED_SIGNOFF_DIR := build/signoff/balloch_txas_speed
+SPEED_LAYOUT_VARS := CHECK_DB=$(SPEED_PD)/9_final.odb CHECK_NETLIST=$(SPEED_PD)/final.v \
+                     CHECK_CHAINS=$(SPEED_PD)/scan_chains.tsv FINAL_GDS=$(SPEED_PD)/final.gds \
+                     CHECKS_DIR=$(SPEED_DIR)/checks VIEWS_DIR=$(SPEED_DIR)/views SPEED_LAYOUT=1 \
+                     FUNC_MODE_SDC=$(SPEED_SDC)
+SPEED_SPARE_VARS  := CHECK_DB=$(SPEED_PD)/9_final.odb SPARE_GROUPS=$(SPEED_SPARES) \
+                     SPARES_DIR=$(SPEED_DIR)/checks/spares
+
+# Pin segments are held to release 2.1's final layout, whose ports, pins
+# and order the frozen table keeps; CI, which routes no layout, holds
+# them to release 2.0's placed one
+SPEED_PIN_REFERENCE ?= $(ECO2_PD)/final.def
+
+.PHONY: speed-checks speed-fourstate speed-views speed-checks-fail-cases speed-floorplan \
+        speed-floorplan-cases speed-closure-reports speed-path-classes speed-early speed-equivalence
+
+speed-checks:
+	@status=0; \
+	$(SPEED_MAKE) checks $(SPEED_LAYOUT_VARS) || status=1; \
+	echo "== check-spares"; \
+	$(MAKE) --no-print-directory check-spares $(SPEED_SPARE_VARS) || status=1; \
+	exit $$status
+
+speed-fourstate: $(SPEED_DESIGN)
+	@$(MAKE) --no-print-directory fourstate CHECKS_DIR=$(SPEED_DIR)/checks RTL_FILES="$(SPEED_RTL_FILES)"
+
+# The earlier releases' files add their views to a make views that sets
+# none of their layout flags, so this one sets release 3.0's as well
+speed-views:
+	@$(SPEED_MAKE) views $(SPEED_LAYOUT_VARS) WAYS4_LAYOUT=1 \
+	  EXTRA_VIEW_FILES=$(SPEED_DIR)/views/balloch_txas_spares.txt
+
+# make views builds release 4.0's views beside those of the others
+ifeq ($(ECO1_LAYOUT)$(REV2_LAYOUT)$(ECO2_LAYOUT)$(WAYS4_LAYOUT)$(SPEED_LAYOUT),)
+views: speed-views
+endif
+
+speed-checks-fail-cases:
+	@status=0; \
+	$(MAKE) --no-print-directory checks-fail-cases PD_DIR=$(SPEED_PD) $(SPEED_LAYOUT_VARS) || status=1; \
+	$(MAKE) --no-print-directory check-spares-cases $(SPEED_SPARE_VARS) || status=1; \
+	exit $$status
+
+# The placed layout against the floorplan and scan targets, with the
+# spare flip-flops counted apart and the pin segments held to the
+# reference
+speed-floorplan: speed-synth
+	$(call need,$(SPEED_PIN_REFERENCE))
+	@$(SPEED_MAKE) check-floorplan CHECK_SPARE_FLOPS=$(SPEED_SPARES) CHECK_PIN_REFERENCE=$(SPEED_PIN_REFERENCE)
+
+speed-floorplan-cases: speed-synth
+	$(call need,$(SPEED_PIN_REFERENCE))
+	@$(SPEED_MAKE) check-floorplan-cases CHECK_SPARE_FLOPS=$(SPEED_SPARES) CHECK_PIN_REFERENCE=$(SPEED_PIN_REFERENCE)
+
+# Worst path of each class at the speed grade's period; SPEED_CHECK_DB
+# names another stage's database, such as the placed one
+SPEED_CHECK_DB ?= $(SPEED_PD)/9_final.odb
 
 speed-path-classes:
 	@$(MAKE) --no-print-directory path-classes CHECK_DB=$(SPEED_CHECK_DB) CHECKS_DIR=$(SPEED_DIR)/checks \
 	  CHECK_SDC=$(SPEED_SDC)
+
+# Worst paths by class, and repair buffers against release 2.0's
+SPEED_CLOSURE_DIR := $(SPEED_DIR)/checks/closure
+
+speed-closure-reports:
+	@status=0; \
+	$(MAKE) --no-print-directory speed-path-classes || status=1; \
+	$(MAKE) --no-print-directory speed-repair-buffers || status=1; \
+	exit $$status
+
+.PHONY: speed-repair-buffers
+
+speed-repair-buffers:
+	$(call need,$(SPEED_PD)/9_final.odb $(SPEED_SYNTH_NETLIST) $(ECO1_SYNTH_NETLIST) $(REV2_CLOSURE_DIR)/repair_buffers.txt)
+	@mkdir -p $(SPEED_CLOSURE_DIR)/logs
+	@rm -f $(SPEED_CLOSURE_DIR)/repair_buffers.txt $(SPEED_CLOSURE_DIR)/repair_buffers_compare.txt
+	@CHECK_DB=$(SPEED_PD)/9_final.odb CHECK_REPORT=$(SPEED_CLOSURE_DIR)/repair_buffers.txt \
+	  CHECK_SYNTH_NETLIST=$(SPEED_SYNTH_NETLIST) CHECK_BASE_SYNTH_NETLIST=$(ECO1_SYNTH_NETLIST) \
+	  $(PNR) -threads $(CHECK_THREADS) -exit scripts/repair_buffers.tcl \
+	  > $(SPEED_CLOSURE_DIR)/logs/repair_buffers.log 2>&1 \
+	  || { grep -E "^(FAIL|Error)" $(SPEED_CLOSURE_DIR)/logs/repair_buffers.log \
+	       || tail -5 $(SPEED_CLOSURE_DIR)/logs/repair_buffers.log; exit 1; }
+	@echo "wrote $(SPEED_CLOSURE_DIR)/repair_buffers.txt"
+	@tclsh scripts/repair_buffers_compare.tcl $(REV2_CLOSURE_DIR)/repair_buffers.txt $(SPEED_CLOSURE_DIR)/repair_buffers.txt \
+	  $(SPEED_CLOSURE_DIR)/repair_buffers_compare.txt
+	@sed -n '/^Class  /,$$p' $(SPEED_CLOSURE_DIR)/repair_buffers_compare.txt
+
+# The picture of the routed layout in the README
+.PHONY: speed-doc-picture
+
+speed-doc-picture: $(SPEED_PD)/final.png
+	convert $< -resize 440x -colors 128 doc/layout_4_0.png
+
+# ======================================================================
+# Continuous integration
+# ======================================================================
+
+# The speed grade's function checks at 833 ps, with its mutants and
+# coverage on the copy
+SPEED_CI_CHECKS ?= lock,design,bench,mutants,coverage
+
+.PHONY: ci-speed
+
+ci-speed: speed-src
+	signoff run $(SPEED_CONFIG) --only $(SPEED_CI_CHECKS) --out $(CI_DIR)/speed
+
+# The early sign-off on the placed layout, and the placed netlist proved
+# against the speed grade's RTL
+speed-early: speed-synth
+	@$(SPEED_MAKE) place
+	signoff run $(SPEED_CONFIG) --early $(SPEED_PD)/5_place.def --out $(CI_DIR)/speed_early
+
+speed-equivalence: speed-synth
+	@$(SPEED_MAKE) place
+	@$(SPEED_MAKE) check-netlist CHECK_DB=$(SPEED_PD)/5_place.odb CHECKS_DIR=$(SPEED_DIR)/checks
+	@$(SPEED_MAKE) equivalence EQ_NETLIST=$(SPEED_DIR)/checks/netlist/5_place.v \
+	  EQ_DIR=$(realpath build)/speed/eqcheck
+
+# CI routes no layout, so the pin segments are held to release 2.0's
+# placed one
+.PHONY: speed-ci-floorplan speed-ci-floorplan-cases
+
+speed-ci-floorplan:
+	@$(MAKE) --no-print-directory speed-floorplan SPEED_PIN_REFERENCE=$(REV2_PD)/5_place.def
+
+speed-ci-floorplan-cases:
+	@$(MAKE) --no-print-directory speed-floorplan-cases SPEED_PIN_REFERENCE=$(REV2_PD)/5_place.def
 
 .DEFAULT_GOAL := $(speed_default_goal)

@@ -22,7 +22,11 @@ read_spef -corner SS $::env(VIEW_SPEF_SS)
 read_spef -corner FF $::env(VIEW_SPEF_FF)
 
 set ::clock_tree_built 1
-read_sdc constraints/${name}_$mode.sdc
+set constraints constraints/${name}_$mode.sdc
+if {$mode eq "func" && [info exists ::env(VIEW_FUNC_SDC)] && $::env(VIEW_FUNC_SDC) ne ""} {
+  set constraints $::env(VIEW_FUNC_SDC)
+}
+read_sdc $constraints
 foreach corner {SS FF} {
   foreach clock {core_clk mgmt_clk} {
     dict set arrivals $corner $clock [mean_clock_arrival $clock $corner]
