@@ -331,7 +331,8 @@ SIGNOFF_DIR := build/signoff/balloch_txas
 # and 4.0 also their closure reports (1.0 with the stream case), 1.1 and
 # 2.1 their bench cases, 2.0, 2.1, 3.0 and 4.0 the spare-cell check and
 # the floorplan and scan check, 2.1 the records of its layers, clock
-# leaf and DRC windows, and 3.0 and 4.0 their pin segments against
+# leaf and DRC windows with the own check on the clips of the two
+# windows that no draw judged, and 3.0 and 4.0 their pin segments against
 # release 2.1's. Any failure fails the target, after all have run.
 #
 # The four chains of layouts are built side by side, each stage at the
@@ -408,7 +409,7 @@ signoff-checks-2.0: rev2-checks rev2-fourstate rev2-floorplan rev2-floorplan-cas
     rev2-checks-fail-cases rev2-repair-buffers-cases
 
 signoff-checks-2.1: eco2-checks eco2-fourstate eco2-floorplan eco2-checks-fail-cases eco2-bench-fail-cases \
-    eco2-layers eco2-leaf eco2-drc-cover
+    eco2-layers eco2-leaf eco2-drc-cover eco2-drc-clips eco2-drc-clips-fail-case
 
 signoff-checks-3.0: ways4-checks ways4-fourstate ways4-floorplan ways4-floorplan-cases ways4-closure-reports \
     ways4-checks-fail-cases ways4-power-sources
@@ -468,6 +469,7 @@ include scripts/rev2.mk
 # The metal-only ECO on release 2.0's final layout
 include scripts/eco2.mk
 include scripts/eco2_bench.mk
+include scripts/drc_clips.mk
 
 # ======================================================================
 # Release 3.0
