@@ -485,6 +485,7 @@ include scripts/ways4_drc.mk
 
 # The 1.2 GHz speed grade of release 2.1 in release 2.0's footprint
 include scripts/speed.mk
+include scripts/lockstep.mk
 
 # ======================================================================
 # Proofs outside CI

@@ -27,7 +27,11 @@ G13 are those of release 2.1's metal-only ECO: G1 to G4 were found by a
 review of the change before it was made, and G5 to G13 while it was made.
 Rows W1 to W14 are those of release 3.0, the four-way derivative in its
 own outline: W1 to W5 were found by a review of the change before it was
-made, and W6 to W14 by its trials and checks (run 017).
+made, and W6 to W14 by its trials and checks (run 017). Rows S1 to S16
+are those of release 4.0, the 1.2 GHz speed grade: S1 to S5 were found
+by a review of the change request before it was filed, and S6 to S16 by
+a review of the planned RTL changes, worked through by a reviewer who had
+only the specification and the plan, before the RTL was written.
 
 ====  ======================================  ========  ======================================  ==========================
 #     Failing case                            Severity  Fix                                     Test or run
@@ -361,6 +365,68 @@ W13   Four ways may leave RTL lines that      minor     Coverage of the four-way
       test kills.                                       mutants as listed in the README.
 W14   Make runs side by side raced on the     moderate  Key files are written through a name    ``make ci``, ``make signoff``
       key files that they rewrite.                      of the writing shell's process.
+S1    A second stage on the path from first   serious   No stage is added: every change of      ``+test=latency`` at 0.833
+      beat in to first beat out puts a one-             release 4.0 keeps its cycle             ns, ``make speed-
+      beat frame after a frame end at 14                (specification, section 12.7).          lockstep``
+      cycles, which the bench fails.
+S2    An input slice that takes the ready's   serious   The registered ready keeps              ``+test=onebeat``, ``make
+      pin terms behind a flip-flop accepts a            ``s_tvalid``, ``s_tlast``,              speed-lockstep``
+      beat a cycle early after a one-beat               ``s_tkeep[28]`` and ``s_tkeep[24]``
+      frame.                                            from the pins, as the last multiplexer
+                                                        after cofactors from registered state.
+S3    A clock-gated output bank keeps         serious   ``mac*_tvalid`` and the skid's valid    ``+mac_reset_hold`` phase
+      ``mac*_tvalid`` through a core reset              flag stay on the free clock with their  (``eco/speed/tb.patch``),
+      while the MAC refuses.                            reset, and the output bank's gate is    case ``speed_bench_mac_res
+                                                        held open in reset.                     et_valid``
+S4    A split realignment leaves the stage-1  serious   Stage 1 sets the overflow from the      path classes, run 019;
+      overflow path, the real worst rewrite             count's compares with 28 and 24 and     assertion ``a_beat_count``
+      path, as it was.                                  the output count from two parallel
+                                                        sums, each selected by the operation
+                                                        last.
+S5    Added flip-flops counted at their       minor     The area goal counts each added flip-   ``goals``, derivation in `
+      synthesized size undercount the                   flop at SDFHx1's 0.365 um2.             `signoff/balloch_txas_spee
+      layout's area by about 0.073 um2 each.                                                    d.toml``
+S6    The input slice's slot pointers have    serious   Both pointers reset to slot 0 with the  ``make speed-lockstep``
+      no reset, so after a core reset a                 valid flags.                            (resets while the skid
+      stale beat of the cut frame, or the                                                       holds a beat)
+      new beats out of order, can leave.
+S7    Slot load enables from ``s_tvalid``     moderate  A slot loads when ready is high and     path classes, run 019
+      put the pin on about 615 enables a                the write pointer names it, from
+      lane, with 403 ps inside the block.               registers alone; ``s_tvalid`` drives
+                                                        only the valid flags, the write
+                                                        pointer and the ready.
+S8    The head's read-pointer select lands    moderate  The tag mode is looked up for each      path classes, run 019
+      on the tag mode lookup and the release            slot from its own ``tuser`` and
+      logic, unbudgeted.                                selected last.
+S9    A clock gate's enable has less time     moderate  The enable slack at each gate is        run 019, final timing
+      than a flip-flop enable, since the                reported; the gates' enables come from
+      gate's clock pin is ahead of its                  ``mac*_tready`` through two gates at
+      leaves.                                           most.
+S10   Synthesis may merge the duplicate       moderate  Synthesis keeps every register          synthesized netlist, run
+      stall register with the skid's valid              (register policy keep); the netlist     019
+      flag.                                             holds both.
+S11   The counters and the ``mac*`` outputs   moderate  The counter add selects the upper 48    path classes and
+      stay under the +42 ps goal with no                bits by the low 16 bits' carry; the     ``goals``, run 019
+      change.                                           output paths are judged after routing.
+S12   The measurements used release 2.1, not  minor     None needed: the speed grade is         --
+      release 3.0, as the base.                         release 2.1's function in release
+                                                        2.0's footprint, as its change request
+                                                        gives.
+S13   The claims of unchanged behaviour,      moderate  Both RTL copies run in lockstep on      ``make speed-lockstep``
+      cycle for cycle, have no check beyond             random traffic with resets, and every   and its case,
+      the bench; the overflow rule holds                port is compared in every cycle; a      ``a_beat_count``
+      only for counts up to 32.                         beat's count is asserted to be at most
+                                                        32.
+S14   A check of ``mac*_tvalid`` at the       minor     The bench phase also samples            ``+mac_reset_hold`` phase
+      clock edges alone is weaker than the              ``mac*_tvalid`` right after
+      pin gating that the interface states.             ``core_rst_n`` falls.
+S15   The new gates' output nets are clock    moderate  The gated nets take the clock layers;   clock layer and clock slew
+      wiring above the leaves, and an enable            the enables have no scan-mode term,     checks, scan shift, on 4.0
+      held off in scan mode would stop                  and the test enable is ``scan_en``.
+      capture in about 1,150 flip-flops.
+S16   The specification still gives 1 GHz     minor     Sections 2.7, 6 and 12.7 give release   --
+      figures, 610 load enables and 21                  4.0's figures.
+      gates.
 ====  ======================================  ========  ======================================  ==========================
 
 The last column names the run or report that covers each row. Whether each

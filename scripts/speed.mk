@@ -17,6 +17,13 @@ SPEED_DESIGN    := $(SPEED_SRC)/design.json
 SPEED_PERIOD_NS := 0.833
 SPEED_SDC       := constraints/balloch_txas_speed_func.sdc
 
+# The bench patch of the speed grade adds a phase that holds the MAC
+# ready low through a core reset. The sign-off allows twelve runs, so
+# the core reset run takes the phase after its own test.
+SPEED_TB_PATCH    := eco/speed/tb.patch
+SPEED_RESET_RUN   := +test=reset_core +seed=5
+SPEED_RESET_PHASE := +mac_reset_hold
+
 .PHONY: speed-src
 
 speed-src: $(SPEED_DESIGN)
@@ -43,12 +50,48 @@ $(SPEED_DESIGN): $(SPEED_DIR)/src.key $(ECO2_DESIGN)
 	    clock = [item for item in design["clocks"] if item["port"] == "core_clk"][0]; \
 	    clock["period_ns"] = clock["target_ns"] = $(SPEED_PERIOD_NS); \
 	    design["flow"]["sdc"] = ["$(SPEED_SDC)"]; \
+	    runs = design["bench"]["plusargs"]; \
+	    index = runs.index("$(SPEED_RESET_RUN)"); \
+	    runs[index] += " $(SPEED_RESET_PHASE)" if "$(SPEED_TB_PATCH)" in "$(SPEED_PATCHES)" else ""; \
 	    json.dump(design, sys.stdout, indent=2); print()' > $@.$$$$ && mv $@.$$$$ $@
 	@echo "speed grade copy: $(words $(SPEED_PATCHES)) patches, core_clk at $(SPEED_PERIOD_NS) ns"
 
 SPEED_RTL_FILES := $(addprefix $(SPEED_SRC)/,$(ECO1_RTL))
 
 $(SPEED_RTL_FILES): $(SPEED_DESIGN) ;
+
+# ======================================================================
+# Bench cases
+# ======================================================================
+
+# Each case seeds a fault in a copy of the speed grade's RTL, and the
+# bench run named on its "run:" line, at the speed grade's period, must
+# fail with its "expect:" pattern
+SPEED_CASES     := $(sort $(wildcard tests/cases/speed_bench_*.patch))
+SPEED_CASES_DIR := $(SPEED_DIR)/checks/cases/bench
+SPEED_SRAM_MODELS = $(addprefix $(SPEED_SRC)/,$(SRAM_MODELS))
+
+.PHONY: speed-bench-fail-cases
+
+speed-bench-fail-cases: $(SPEED_DESIGN) $(CELL_MODELS) $(SPEED_CASES)
+	@test -n "$(SPEED_CASES)" || { echo "FAIL  no case matches tests/cases/speed_bench_*.patch"; exit 1; }
+	@for case in $(SPEED_CASES); do \
+	  folder=$(SPEED_CASES_DIR)/$$(basename $$case .patch); \
+	  rm -rf $$folder; mkdir -p $$folder; \
+	  cp -r $(SPEED_SRC)/rtl $$folder/rtl; \
+	  patch -s -p1 -F0 -d $$folder < $$case || exit 1; \
+	  { printf "$$folder/%s\n" $(ECO1_RTL); printf '%s\n' $(SPEED_SRAM_MODELS); grep SEQ $(CELL_MODELS); \
+	    echo $(SPEED_SRC)/tb/txas_model_pkg.sv; echo $(SPEED_SRC)/tb/balloch_txas_tb.sv; } > $$folder/files.f; \
+	  plusargs=$$(sed -n 's/^# run: //p' $$case); \
+	  test -n "$$plusargs" || { echo "$$case has no run: line"; exit 1; }; \
+	  $(call simulate,$$folder/files.f,balloch_txas_tb,$$folder/run.log,$$plusargs +period_ns=$(SPEED_PERIOD_NS)); \
+	  status=$$?; grep -q "^BENCH FAIL" $$folder/run.log && status=1; \
+	  echo $$status > $$folder/status; \
+	done
+	@for case in $(SPEED_CASES); do \
+	  folder=$(SPEED_CASES_DIR)/$$(basename $$case .patch); \
+	  $(MAKE) --no-print-directory bench-case-verdict CASE=$$case LOG=$$folder/run.log STATUS=$$(cat $$folder/status) || exit 1; \
+	done
 
 # ======================================================================
 # Reference netlist
