@@ -249,7 +249,8 @@ CI_DIR := build/ci
 #      check and the proof of its placed netlist;
 #   4. the same for release 3.0, whose pin segments are held to release
 #      2.0's placed layout;
-#   5. the same for release 4.0, with its mutants and coverage.
+#   5. the same for release 4.0, with its mutants and coverage, its
+#      bench case and the lockstep test against release 2.1.
 CI_GROUPS := 1 2 3 4 5
 
 ci:
@@ -280,7 +281,8 @@ ci-group-3: ci-rev2 rev2-early rev2-floorplan rev2-equivalence
 ci-group-4: ci-ways4 ways4-early ways4-ci-floorplan ways4-ci-floorplan-cases ways4-equivalence \
     ways4-power-sources
 
-ci-group-5: ci-speed speed-early speed-ci-floorplan speed-ci-floorplan-cases speed-equivalence
+ci-group-5: ci-speed speed-early speed-ci-floorplan speed-ci-floorplan-cases speed-equivalence \
+    speed-bench-fail-cases speed-lockstep speed-lockstep-fail-case
 
 ci-signoff:
 	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
@@ -415,7 +417,7 @@ signoff-checks-3.0: ways4-checks ways4-fourstate ways4-floorplan ways4-floorplan
     ways4-checks-fail-cases ways4-power-sources
 
 signoff-checks-4.0: speed-checks speed-fourstate speed-floorplan speed-floorplan-cases speed-closure-reports \
-    speed-checks-fail-cases
+    speed-checks-fail-cases speed-bench-fail-cases speed-lockstep speed-lockstep-fail-case
 
 # First 16 hex digits of each release's final DEF and GDS and of its
 # netlist, slow Liberty and LEF views, as the run records list them.

@@ -150,3 +150,38 @@ reason = "the lookup gives only the pass, spoof and tag kinds, so no counter upd
 start  = "build/eco2/pd/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "V8", "M9"]
+
+# ----------------------------------------------------------------------
+# Goals of the release
+# ----------------------------------------------------------------------
+
+# Release 2.0's methods added 10,712 cells to its 39,201 synthesized
+# cells; the same on the speed grade's 41,150, without the 539 spares
+[[goal]]
+figure = "function_cells"
+value  = "placed_cells - 539"
+max    = 51862
+
+# Release 2.1's 9,266.0 um2 without spares, plus the 41.5 um2 that the
+# speed grade's netlist adds over release 2.1's, each flip-flop counted
+# at its scan twin's size (7,360.3 against 7,318.8 um2; an added flip-flop
+# at SDFHx1's 0.365 um2, not DFFHQNx1's 0.292 um2)
+[[goal]]
+figure = "function_cell_area_um2"
+value  = "cell_area_um2 - 59.297"
+max    = 9307.5
+
+# Release 2.1's SRAM share at 833 ps as its power report gives it
+# (69.61 mW), its 30.73 mW of standard cells at 1 GHz scaled by the clock
+# (36.88 mW), and the 112 added flip-flops at 2.64 uW each, clock tree
+# included, from the unchanged copy's layout at 833 ps (23.23 mW of
+# flip-flops and 8.77 mW of tree over 12,105 flip-flops), 0.30 mW
+[[goal]]
+figure = "power_mw"
+max    = 106.79
+
+# 5% of the period for later metal ECOs, as release 2.0's 50 ps was of
+# 1,000 ps
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min    = 0.042
