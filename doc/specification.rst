@@ -227,7 +227,9 @@ testbench asserts it.
 
 ``mac*_tready`` drives the load enables of the output register and its skid
 directly. The rest of the lane sees a registered stall, so no combinational
-path runs from ``mac*_tready`` to ``sch*_tready``.
+path runs from ``mac*_tready`` to ``sch*_tready``. Release 4.0 keeps these
+rules and this timing at every port, with the skid slots, clock gates and
+stall copy of section 12.7.
 
 2.8 Throughput and latency
 --------------------------
@@ -258,7 +260,7 @@ Output slice                           1
 End spacing, a one-beat frame          0 or 1
 =====================================  ========
 
-The sum is at most 12 cycles. A one-beat frame that arrives right after a frame end waits one cycle
+The sum is at most 12 cycles, in release 4.0 too, which adds no stage. A one-beat frame that arrives right after a frame end waits one cycle
 in the skid for the end spacing. The last cycle of
 margin is kept for a repeater stage that placement may need.
 
@@ -317,7 +319,8 @@ Bank    Counts                             Added at a frame's last beat
 3       tag and EtherType drops            1
 ======  =================================  ==============================
 
-Counts wrap modulo 2^64. Each bank does one access a cycle: reads take even
+Counts wrap modulo 2^64. Release 4.0 adds by carry select in the same
+cycle (section 12.7). Each bank does one access a cycle: reads take even
 cycles and writes odd cycles, and an update writes three cycles after its
 read. An update whose VF is still in flight takes its count from the
 forwarding path, so no update is lost. A lane ends at most one frame every
@@ -505,7 +508,8 @@ at SS and at FF with the early derates.
 
 After the late derate and the setup uncertainty, a path between two
 flip-flops has (1000 - 30) / 1.092 = 888 ps of SS cell delay, the
-clock-to-output included.
+clock-to-output included. Release 4.0 runs ``core_clk`` at 833 ps on the
+same set-up, which leaves (833 - 30) / 1.092 = 735 ps.
 
 6.2 Internal paths
 ------------------
@@ -536,12 +540,17 @@ Ports                       Budget    Inside    Structure
 ``reg_ack``, ``reg_rdata``  2.0 ns    1970 ps   flip-flop to pin, ``reg_ack`` through its reset gate
 ==========================  ========  ========  ====================================================
 
+In release 4.0 the budgets stay as given and the period is 833 ps, so the
+time inside the block is 167 ps shorter for every ``core_clk`` port: 403
+ps for the ``sch*`` ports and 453 ps for the ``mac*`` ports.
+
 ``mac*_tready`` has the largest fan-out of any port. The output register and
 its skid entry each hold 305 bits (256 of ``tdata``, 32 of ``tkeep``, 16 of
 ``tuser`` and ``tlast``), so the pin drives about 610 load enables. A buffer
 tree with a fan-out of eight needs four levels to reach them. The output
 slice is placed at the notch edge beside its own pins, and the tree
-therefore spans only the slice.
+therefore spans only the slice. In release 4.0 the pin drives two clock-gate
+enables and three flip-flop enables a lane instead (section 12.7).
 
 7 Floorplan
 ===========
@@ -785,7 +794,9 @@ The SRAM clock pins hang on the register tree and not on a tree of their
 own, so each SRAM is clocked together with the flip-flops around it. Each
 SRAM clock pin (25 fF) is driven by an LVT clock gate of the ICGx8DC class,
 or by a gate and a buffer, placed within about 20 um of the pin. The 21
-gates stand in the SRAM wrappers. A smaller gate misses the 50 ps clock slew
+gates stand in the SRAM wrappers. Release 4.0 adds four gates of the same
+class for the output slices' data banks, whose branches the tree builder
+balances against the free clock. A smaller gate misses the 50 ps clock slew
 at SS. The slews below are for a clock pin with about 28 fF of wire at SS.
 
 ==============================  ==========
@@ -825,6 +836,8 @@ Layout of run 008                     12,104                    56,708
 Release 2.0, layout of run 013        12,104                    49,913
 Release 3.0, synthesis at 4 ways      11,981                    38,856
 Release 3.0, layout of run 018        11,981                    49,437
+Release 4.0, synthesis at 833 ps      12,217                    41,150
+Release 4.0, layout of run 019        12,217                    51,821
 ====================================  ========================  ================
 
 The lanes include the slices, parser, holding pipeline, verdict FIFO and
@@ -1005,6 +1018,8 @@ Release  Change                                    Layout
 3.0      release 2.1's function at ``MAC_WAYS``    new layout in its own outline,
          = 4                                       same pin segments (sections
                                                    7.4 and 12.6)
+4.0      release 2.1's function with ``core_clk``  new layout in 2.0's outline
+         at 1.2 GHz                                and pins (section 12.7)
 =======  ========================================  ===============================
 
 Release 1.1 changes nothing else. The verdict order, the counters, the
@@ -1199,3 +1214,69 @@ synthesized netlists); power at the workload below 86.60 mW (release
 removed ``fakeram_256x64``); and setup slack at SS in ``func`` of at least
 +50 ps.
 
+12.7 Release 4.0
+----------------
+
+Release 4.0 is a speed grade for a faster SmartNIC: release 2.1's function
+with ``core_clk`` at 1.2 GHz (833 ps) on the same grade set-up, in release
+2.0's outline and pins, so that integration swaps the views and moves
+nothing. The port budgets stay in nanoseconds, so the time inside the block
+for a port shrinks by 167 ps (section 6.3), as does a path between
+flip-flops: (833 - 30) / 1.092 = 735 ps of SS cell delay, against 888 ps.
+The management clock, the register port and the scan shift are unchanged.
+
+Its sources are release 2.1's patched copy with the patches in
+``eco/speed/``, made on a copy by make. The RTL changes move logic off the
+paths that missed at 833 ps. None adds a pipeline stage, so every port
+behaves as in release 2.1, cycle for cycle, and the latency budget of
+section 2.8 stays at 12 cycles. The changes are listed below.
+
+=====================  =============================================================
+Unit                   Change
+=====================  =============================================================
+Input slice            Two skid slots loaded only from the pins, one at a time by a
+                       write pointer; the head is the slot that a read pointer
+                       names, selected behind the flip-flops. A slot holds the
+                       stream's ``tkeep`` and the two flags above 28 and 24 bytes
+                       (``tkeep[28]``, ``tkeep[24]``); the byte count and the tag
+                       mode of each slot are found behind the flip-flops. The
+                       registered ready keeps its terms from the pins, as the last
+                       multiplexer after terms from registered state.
+Output slice           The output register's data, ``tkeep``, ``tlast`` and
+                       ``tuser`` load on a clock gate enabled by the output's load
+                       condition, held open in reset, and the skid's data on a
+                       gate enabled by its load. ``mac*_tvalid``, the skid's valid
+                       flag and a copy of that flag for the lane's stall stay on
+                       the free clock. ``mac*_tready`` reaches two gate enables
+                       and three flip-flop enables a lane.
+Rewrite                Stage 1 sets the overflow flag from the byte count's
+                       compares with 28 and 24, and the output count from two
+                       parallel sums, each selected by the operation last.
+Counters               The add selects the upper 48 bits, or those bits plus one,
+                       by the carry of the low 16 bits, in the same cycle.
+=====================  =============================================================
+
+The four new clock gates are the wrapper's LVT ICGx8DC, with ``scan_en``
+as test enable and no scan-mode term, so that the banks shift and capture
+like the other flip-flops. The flip-flops that have a reset stay on the
+free clock or behind a gate held open in reset, so a core reset clears
+them in its first cycle, whatever the MAC does.
+
+The layout keeps release 2.0's methods, floorplan, macros, grid, spare
+groups and output-slice regions. It differs in two settings. The
+high-fan-out split and the transition repair at placement leave the
+data-bank gates and their output nets to the tree builder, because with
+the ideal clock of placement they take a gate's output for a data net.
+Setup is repaired to a margin of 45 ps after the tree and on the global
+routes, so that sign-off keeps the release's 42 ps.
+
+The release is held to goals of its own, each derived from release 2.0's
+methods and release 2.1's figures: placed cells without the spare cells at
+most 51,862 (the 41,150 synthesized cells plus the 10,712 that release
+2.0's methods added to its 39,201); standard-cell area without the spare
+cells below 9,307.5 um2 (release 2.1's 9,266.0 um2 plus the 41.5 um2 that
+the speed grade's netlist adds, each flip-flop at its scan twin's size);
+power at the workload below 106.79 mW (release 2.1's 69.61 mW of SRAMs at
+833 ps, its 30.73 mW of standard cells scaled by the clock to 36.88 mW,
+and 0.30 mW for the 112 added flip-flops with their share of the tree);
+and setup slack at SS in ``func`` of at least +42 ps, 5% of the period.
