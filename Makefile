@@ -417,7 +417,8 @@ signoff-checks-3.0: ways4-checks ways4-fourstate ways4-floorplan ways4-floorplan
     ways4-checks-fail-cases ways4-power-sources
 
 signoff-checks-4.0: speed-checks speed-fourstate speed-floorplan speed-floorplan-cases speed-closure-reports \
-    speed-checks-fail-cases speed-bench-fail-cases speed-lockstep speed-lockstep-fail-case
+    speed-checks-fail-cases speed-bench-fail-cases speed-lockstep speed-lockstep-fail-case \
+    speed-tail-proof speed-tail-proof-fail-case
 
 # First 16 hex digits of each release's final DEF and GDS and of its
 # netlist, slow Liberty and LEF views, as the run records list them.
@@ -495,3 +496,4 @@ include scripts/lockstep.mk
 
 # Induction proof of the rewrite's reserved tail cycle, and its case
 include scripts/tail_proof.mk
+include scripts/speed_tail_proof.mk

@@ -50,6 +50,12 @@ Port               Dir    Width   Clock        Budget     Function
 ``scan_out``       out    16      see below    see below  chain outputs
 =================  =====  ======  ===========  =========  ==========================================
 
+Release 4.0 runs ``core_clk`` at 1.2 GHz (833 ps) with the same budgets,
+and every port behaves as given here, cycle for cycle. Outside a beat,
+while ``mac*_tvalid`` is low, the other ``mac*`` stream outputs carry no
+meaning, and release 4.0 may hold values there that differ from release
+2.1's, unknown ones after a reset among them.
+
 The budget of ``scan_en`` holds in scan shift, where both clocks run at
 10 ns. ``scan_in[14:0]`` and ``scan_out[14:0]`` belong to ``core_clk`` and
 ``scan_in[15]`` and ``scan_out[15]`` to ``mgmt_clk``. Their budget is 2.0 ns

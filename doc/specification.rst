@@ -26,7 +26,8 @@ tables and reads the counters.
 Frames on both streams carry no FCS, because the MAC appends it. Back-to-back
 65-byte frames at 200 Gb/s, with 20 bytes of preamble and gap each, arrive
 at 200e9 / (85 x 8) = 294.1 M frames/s. Each takes three beats, so the lane
-needs 882 M beats/s, and one beat a cycle at 1.0 GHz leaves 12% margin.
+needs 882 M beats/s, and one beat a cycle at 1.0 GHz leaves 12% margin
+(26% in release 4.0 at 1.2 GHz).
 
 1.1 Block diagram
 -----------------
@@ -1223,7 +1224,9 @@ with ``core_clk`` at 1.2 GHz (833 ps) on the same grade set-up, in release
 nothing. The port budgets stay in nanoseconds, so the time inside the block
 for a port shrinks by 167 ps (section 6.3), as does a path between
 flip-flops: (833 - 30) / 1.092 = 735 ps of SS cell delay, against 888 ps.
-The management clock, the register port and the scan shift are unchanged.
+The management clock, the register port and the scan shift are unchanged,
+and the reset lengths of section 4.2 stay in cycles, so a core reset lasts
+at least 3.3 ns.
 
 Its sources are release 2.1's patched copy with the patches in
 ``eco/speed/``, made on a copy by make. The RTL changes move logic off the
