@@ -165,10 +165,66 @@ it; that change was not made.
   ``a_beat_count`` checks. These proofs are not part of the repository.
 - Synthesis kept both copies of the stall flip-flop (register policy keep).
 
-5 Not run or unchecked
+5 Sign-off of trial 4
+=====================
+
+``make speed-final`` at commit cbde237 wrote trial 4's layout again, byte
+for byte, into ``build/speed/pd``. A whole run of ``signoff run
+signoff/balloch_txas_speed.toml --release`` on it took 48 minutes: 29
+checks passed, ``record`` failed because ``runs/signoff.csv`` had no row
+for the speed grade yet, and antenna, rebuilt, levels and faults had
+nothing to judge. A run of the checks that give the main figures with
+``--record`` then wrote the row. The figures of the whole run are given
+below beside release 2.1's (runs 016 and 018 at 1 GHz, and at 833 ps the
+power run of section 1).
+
+=====================================  ===================  ===================
+Figure                                 Release 2.1          Release 4.0
+=====================================  ===================  ===================
+Period of ``core_clk``                 1,000 ps             833 ps
+Setup at SS, ``func``                  +109.8 ps            +64.2 ps
+Hold at SS and FF                      +30.6 ps, +7.6 ps    +24.6 ps, +7.4 ps
+Power at the workload                  99.95 mW             104.37 mW
+                                       (105.73 at 833 ps)
+of which the standard cells            30.73 mW             34.76 mW
+Static IR drop                         0.97%                0.98%
+Cells, spare cells apart               49,913 and 539       51,821 and 539
+Standard-cell area, spare cells apart  9,266.0 um2          9,157.6 um2
+SLVT share                             0.8%                 2.5%
+Mean clock arrival, ``core_clk`` SS    281.0 ps             276.8 ps
+Mean clock arrival, ``core_clk`` FF    176.7 ps             171.6 ps
+=====================================  ===================  ===================
+
+Every goal of ``signoff/balloch_txas_speed.toml`` passed: 51,821 cells
+against 51,862, 9,157.6 against 9,307.5 um2, 104.37 against 106.79 mW and
++64.2 ps against +42 ps. The frozen table held ports, pins, pin order,
+outline, M8, V8 and M9 to release 2.1's final DEF, and the drc draw judged
+its windows without a marker.
+
+The own checks of ``make signoff-checks-4.0`` on the same layout passed:
+SLVT 2.5% of 52,360 cells; 0 of 142 clock nets above the leaves off M6
+and M7; clock slew at 13,312 tree pins and 21 SRAM clock pins at most 38.1
+ps at SS and 29.4 ps at FF; all 16 chains shifting; the abstract against
+the outline and pin edges; the spare-cell check (every flip-flop within
+23.18 um of a group, spare cells 0.64% of the area); the four-state run;
+the floorplan and scan check with its cases, pin segments held to release
+2.1's final DEF; the lockstep test and the tail proof (k = 2), each with
+its failing case; and all 29 failing cases of the layout checks, which
+failed as they must. The transition buffers by class against release
+2.0's need release 1.0's layout for release 2.0's own report, which this
+build had not made when the checks ran.
+
+``make speed-views`` wrote the views into ``build/speed/views``. The LEF is
+release 2.0's file (b619f6a084edda69), the Liberty models give 20,224.5
+um2 and the SDC ``core_clk`` at 833 ps.
+
+6 Not run or unchecked
 ======================
 
 The release build of the six releases from a clean checkout (``make
-signoff``) has not run. Release 4.0's sign-off, views and own checks are
-given in section 6 as far as they ran. Trials 1 to 3 were judged by the
-flow's reports and the path-class report only.
+signoff``) has not run, so release 4.0 is not yet a release. Trials 1 to 3
+were judged by the flow's reports and the path-class report only. The
+input slice that was proved equal to release 2.1's at its ports by an
+unbounded miter (abc pdr, 903 s) was a later version with a third copy of
+the read pointer, which the layout does not hold; the committed slice is
+checked by the bench, the lockstep test and the tail proof.

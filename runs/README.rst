@@ -34,4 +34,6 @@ Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area
 016     2fe249e     release 2.1   +109.8  0        +7.6    0         0      9,325    ``016_release_2_1.rst``
 017     d3e9415     3.0 trials    +67.1   0        +4.3    0         0      9,211    ``017_ways4_trials.rst``
 018     c9a0346     release 3.0   +67.1   0        +4.3    0         0      9,211    ``018_release_3_0.rst``
+019     cbde237     4.0 trials    +64.2   0        +7.4    0         0      9,217    ``019_speed_trials.rst``
+020     6c7d672     DRC windows   --      --       --      --        0      --       ``020_drc_windows.rst``
 ======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
