@@ -418,7 +418,7 @@ signoff-checks-3.0: ways4-checks ways4-fourstate ways4-floorplan ways4-floorplan
 
 signoff-checks-4.0: speed-checks speed-fourstate speed-floorplan speed-floorplan-cases speed-closure-reports \
     speed-checks-fail-cases speed-bench-fail-cases speed-lockstep speed-lockstep-fail-case \
-    speed-tail-proof speed-tail-proof-fail-case
+    speed-tail-proof speed-tail-proof-fail-case speed-rx-proof speed-rx-proof-fail-case
 
 # First 16 hex digits of each release's final DEF and GDS and of its
 # netlist, slow Liberty and LEF views, as the run records list them.
@@ -497,3 +497,4 @@ include scripts/lockstep.mk
 # Induction proof of the rewrite's reserved tail cycle, and its case
 include scripts/tail_proof.mk
 include scripts/speed_tail_proof.mk
+include scripts/speed_rx_proof.mk

@@ -323,6 +323,63 @@ Clock           Corner  Release 2.1       Release 3.0
 ``mgmt_clk``    FF      72.7 ps           61.9 ps
 ==============  ======  ================  ================
 
+1.6 Release 4.0 views
+---------------------
+
+Release 4.0 is release 2.1's function with ``core_clk`` at 1.2 GHz (833
+ps), laid out anew in release 2.0's outline with release 2.0's pins and
+supply straps (block specification, section 12.7). ``make views`` writes
+its views into ``build/speed/views`` with the same scripts, the models and
+the SDC at the new period. The table below compares them with release
+2.1's (run 019).
+
+=================================  =========  ==============================================
+File                               Changed    Difference
+=================================  =========  ==============================================
+``balloch_txas.lef``               no         the same file as release 2.0's and 2.1's
+                                              (b619f6a084edda69)
+``grade.tcl``                      no
+``balloch_txas.gds``               yes        new placement, clock trees and wiring on M1
+                                              to M7; M8, M9 and the pins are release 2.1's
+``balloch_txas.v``                 yes        the speed grade's RTL, 51,821 cells and 539
+                                              spare cells
+``balloch_txas_*.lib``             yes        area 20,224.5 um2 against 20,333.2; arcs at
+                                              833 ps
+``balloch_txas_*.spef``            yes        every signal net
+``balloch_txas_{func,shift}.sdc``  yes        ``core_clk`` at 833 ps in ``func``; budgets at
+                                              the clock ports with the new clock trees
+``clock_wiring.txt``               yes        the new clock trees, with four gated
+                                              branches in the output slices
+``balloch_txas_spares.txt``        yes        539 spare cells in 49 groups, all spare
+=================================  =========  ==============================================
+
+The footprint, pins, supply straps and bump sites are unchanged, so the
+top's floorplan, pin access and supply access stand. The top must run
+``core_clk`` at 833 ps and be timed again with the new Liberty, SPEF and
+SDC views. The port budgets are unchanged in nanoseconds (section 5), so
+the block keeps 167 ps less inside for every ``core_clk`` port, and the
+top keeps the same 400 ps and 350 ps outside. Latency, throughput, the
+order and content of frames, the register port's timing in
+``mgmt_clk`` cycles and the reset lengths in cycles are those of release
+2.1. A core reset still needs four ``core_clk`` cycles, now 3.3 ns. The mean clock arrival at the port registers, to which the top balances
+its own (section 4), and the power at the workload, of which the 21 SRAMs
+take 69.61 mW, are given below (sign-off of run 019, ``func``).
+
+==============  ======  ================  ================
+Figure          Corner  Release 2.1       Release 4.0
+==============  ======  ================  ================
+``core_clk``    SS      281.0 ps          276.8 ps
+``core_clk``    FF      176.7 ps          171.6 ps
+``mgmt_clk``    SS      117.6 ps          142.6 ps
+``mgmt_clk``    FF      72.7 ps           90.0 ps
+Power           TT      99.95 mW          104.37 mW
+==============  ======  ================  ================
+
+Outside a beat the ``mac*`` stream outputs other than ``tvalid`` may hold
+values that differ from release 2.1's, unknown ones after a reset among
+them; a top that checks those buses for unknown values while ``tvalid`` is
+low must leave them out (interface specification, section 1).
+
 2 Outline and keep-outs
 =======================
 

@@ -157,6 +157,8 @@ it; that change was not made.
   register writes. Compared in every cycle, ``mac0_tdata`` differs while
   ``mac0_tvalid`` is low: release 4.0's gated bank holds unknown data
   after a reset. The case ``lockstep_ready_late`` fails the test.
+- ``make speed-rx-proof``: the input slice against release 2.1's, see
+  section 6.
 - One-off proofs while the RTL was written: the output slice against
   release 2.1's by a miter in SBY (abc pdr), with the clock gate modelled
   as a latch and an AND gate and ``scan_en`` held at 0; the counters by
@@ -210,9 +212,20 @@ the outline and pin edges; the spare-cell check (every flip-flop within
 the floorplan and scan check with its cases, pin segments held to release
 2.1's final DEF; the lockstep test and the tail proof (k = 2), each with
 its failing case; and all 29 failing cases of the layout checks, which
-failed as they must. The transition buffers by class against release
-2.0's need release 1.0's layout for release 2.0's own report, which this
-build had not made when the checks ran.
+failed as they must. The transition buffers by class, which need release
+1.0's layout for release 2.0's own report and ran once that was built,
+are given below against release 2.0's (``make speed-closure-reports``).
+
+=================================  ===========  ===========
+Class                              Release 2.0  Release 4.0
+=================================  ===========  ===========
+Lane crossover                     499          396
+Lane buses toward the notch        849          804
+SRAM data                          900          860
+High-fan-out controls              1,776        1,416
+Other                              2,196        2,305
+In all                             6,220        5,781
+=================================  ===========  ===========
 
 ``make speed-views`` wrote the views into ``build/speed/views``. The LEF is
 release 2.0's file (b619f6a084edda69), the Liberty models give 20,224.5
@@ -223,8 +236,10 @@ um2 and the SDC ``core_clk`` at 833 ps.
 
 The release build of the six releases from a clean checkout (``make
 signoff``) has not run, so release 4.0 is not yet a release. Trials 1 to 3
-were judged by the flow's reports and the path-class report only. The
-input slice that was proved equal to release 2.1's at its ports by an
-unbounded miter (abc pdr, 903 s) was a later version with a third copy of
-the read pointer, which the layout does not hold; the committed slice is
-checked by the bench, the lockstep test and the tail proof.
+were judged by the flow's reports and the path-class report only. ``make
+speed-rx-proof`` proves the committed input slice equal to release 2.1's
+at its outputs from reset (abc pdr, unbounded, 432 s), with
+tkeep contiguous and the sweep starting only at a reset's release; the
+lockstep test's seeded fault fails it in 4 s. A later version of the
+slice with a third copy of the read pointer was proved the same way but
+is not in the layout.
