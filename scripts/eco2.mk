@@ -176,9 +176,7 @@ eco2-drc-cover: $(ECO2_PD)/final.gds
 # Further draws until every window that holds a new wire is judged, or
 # 40 draws in all (the whole run's and seeds 1 to 39) have run. They run
 # side by side with their thread count pinned, and the record is
-# written after each round. A seed whose log already holds a verdict is
-# taken as it is, so that a stopped run resumes. Not part of make
-# signoff.
+# written after each round. Not part of make signoff.
 ECO2_DRC_MORE_FIRST ?= 5
 ECO2_DRC_MORE_LAST  ?= 39
 DRC_SIDE_BY_SIDE    ?= 4
@@ -194,10 +192,8 @@ eco2-drc-more: $(ECO2_PD)/final.gds
 	  pids=""; round=""; \
 	  for slot in $$(seq $(DRC_SIDE_BY_SIDE)); do \
 	    [ $$seed -le $(ECO2_DRC_MORE_LAST) ] || break; \
-	    if ! grep -Eq "^(PASS|FAIL) +drc" $(ECO2_DIR)/drc/seed$$seed.log 2>/dev/null; then \
-	      signoff run $(ECO2_CONFIG) --only drc --seed $$seed -j $(DRC_THREADS) --out $(ECO2_DIR)/drc/seed$$seed \
-	        > $(ECO2_DIR)/drc/seed$$seed.log 2>&1 & pids="$$pids $$!"; \
-	    fi; \
+	    signoff run $(ECO2_CONFIG) --only drc --seed $$seed -j $(DRC_THREADS) --out $(ECO2_DIR)/drc/seed$$seed \
+	      > $(ECO2_DIR)/drc/seed$$seed.log 2>&1 & pids="$$pids $$!"; \
 	    round="$$round $$seed"; seed=$$((seed + 1)); \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \

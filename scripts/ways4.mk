@@ -193,12 +193,6 @@ ways4-power-sources: ways4-synth
 	  echo "one feed point moved: the comparison passed, but must fail"; exit 1; \
 	else echo "one feed point moved: the comparison failed, as it must"; fi
 
-# The README's picture of the routed layout
-.PHONY: ways4-doc-picture
-
-ways4-doc-picture: $(WAYS4_PD)/final.png
-	convert $< -resize 440x -colors 128 doc/layout_3_0.png
-
 # ======================================================================
 # Continuous integration
 # ======================================================================

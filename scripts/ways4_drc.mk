@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # ways4_drc.mk
-# Further drc draws of the release 3.0 layout
+# Further drc draws and picture of release 3.0
 # ----------------------------------------------------------------------
 
 # Further drc draws of release 3.0's GDS: the unseeded draw, which the
@@ -44,3 +44,8 @@ ways4-drc-more: $(WAYS4_PD)/final.gds
 	grep -E "^Together|spare groups lie|^Macros|unjudged:" $(WAYS4_DRC_REPORT); \
 	exit $$status
 
+# The README's picture of the routed layout
+.PHONY: ways4-doc-picture
+
+ways4-doc-picture: $(WAYS4_PD)/final.png
+	convert $< -resize 440x -colors 128 doc/layout_3_0.png
