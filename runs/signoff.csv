@@ -61,6 +61,23 @@ balloch_txas_rev2,setup_slack_ns,0.109853
 balloch_txas_rev2,synth_cells,39201
 balloch_txas_rev2,timed_endpoints,63364
 balloch_txas_rev2,wire_length_um,486472
+balloch_txas_speed,bench_beats_per_cycle,1
+balloch_txas_speed,bench_latency_cycles,11
+balloch_txas_speed,cell_area_um2,9216.92
+balloch_txas_speed,core_area_um2,42334.5
+balloch_txas_speed,die_area_um2,43233.8
+balloch_txas_speed,excepted_endpoints,3536
+balloch_txas_speed,exceptions,21
+balloch_txas_speed,function_cell_area_um2,9157.62
+balloch_txas_speed,function_cells,51821
+balloch_txas_speed,hold_slack_ns,0.007449
+balloch_txas_speed,max_delays_ns,15.833
+balloch_txas_speed,period_ns,0.833
+balloch_txas_speed,power_mw,104.365
+balloch_txas_speed,setup_slack_ns,0.064218
+balloch_txas_speed,synth_cells,41150
+balloch_txas_speed,timed_endpoints,63939
+balloch_txas_speed,wire_length_um,477614
 balloch_txas_ways4,bench_beats_per_cycle,1
 balloch_txas_ways4,bench_latency_cycles,11
 balloch_txas_ways4,cell_area_um2,9210.97
