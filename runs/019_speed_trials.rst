@@ -175,8 +175,11 @@ for byte, into ``build/speed/pd``. A whole run of ``signoff run
 signoff/balloch_txas_speed.toml --release`` on it took 48 minutes: 29
 checks passed, ``record`` failed because ``runs/signoff.csv`` had no row
 for the speed grade yet, and antenna, rebuilt, levels and faults had
-nothing to judge. A run of the checks that give the main figures with
-``--record`` then wrote the row. The figures of the whole run are given
+nothing to judge. Two runs of the checks that give the main figures with
+``--record`` then wrote the row's 17 figures (bench, size, routing,
+power, slack, exceptions and goals, then placement, constrained and
+goals); in each the goals check failed only because that run had not
+measured the figures of the other, and the whole run's goals passed. The figures of the whole run are given
 below beside release 2.1's (runs 016 and 018 at 1 GHz, and at 833 ps the
 power run of section 1).
 
