@@ -27,7 +27,8 @@ G13 are those of release 2.1's metal-only ECO: G1 to G4 were found by a
 review of the change before it was made, and G5 to G13 while it was made.
 Rows W1 to W14 are those of release 3.0, the four-way derivative in its
 own outline: W1 to W5 were found by a review of the change before it was
-made, and W6 to W14 by its trials and checks (run 017). Rows S1 to S16
+made, W6 to W14 by its trials and checks (run 017), and W15 after its
+release. Rows S1 to S16
 are those of release 4.0, the 1.2 GHz speed grade: S1 to S5 were found
 by a review of the change request before it was filed, and S6 to S16 by
 a review of the planned RTL changes, worked through by a reviewer who had
@@ -315,9 +316,11 @@ G11   A flip-flop taken onto a chain          minor     The ECO writes the chain
       simulation reads the chain lengths                2.1 checks read that list.
       from the layout's list.
 G12   DRC judges 92 of 456 windows in a       minor     The windows over the changed wires      ``make eco2-drc-cover``,
-      draw, so the changed wires may lie in             are counted for the default draw and    run 015
-      no judged window.                                 four more seeds, and a wire in none is
-                                                        listed as unchecked.
+      draw, so the changed wires may lie in             are counted for the default draw and    run 015; ``make
+      no judged window.                                 four more seeds, and a wire in none is  eco2-drc-clips``, run 020
+                                                        listed as unchecked. The two windows
+                                                        that 40 draws left unjudged get the
+                                                        project's own check on clips.
 G13   Cut at the hit tree's AND5 output,      serious   The cut goes only on a net that a       ECO final stage's design
       the weak AND5 drives 38 um to the                 buffer drives, and the final stage      rule check, sign-off
       spare AND2 and misses the transition              fails on a design rule miss on a        ``electrical``, run 014
@@ -365,6 +368,10 @@ W13   Four ways may leave RTL lines that      minor     Coverage of the four-way
       test kills.                                       mutants as listed in the README.
 W14   Make runs side by side raced on the     moderate  Key files are written through a name    ``make ci``, ``make signoff``
       key files that they rewrite.                      of the writing shell's process.
+W15   Release 3.0 is a new layout on every    moderate  Further draws of release 3.0's GDS,     ``make ways4-drc-more``,
+      layer, and one drc draw judges 80 of              40 in all, and a record of the          run 020
+      its 396 windows.                                  windows, spare groups and macro rows
+                                                        that they judged.
 S1    A second stage on the path from first   serious   No stage is added: every change of      ``+test=latency`` at 0.833
       beat in to first beat out puts a one-             release 4.0 keeps its cycle             ns, ``make speed-
       beat frame after a frame end at 14                (specification, section 12.7).          lockstep``
