@@ -59,25 +59,24 @@ M4.W.5), so ``make eco2-drc-clips-fail-case`` fails it as it must.
 and seeds 1 to 39 of the sign-off's drc on release 3.0's GDS, three or
 five side by side with three threads each, and takes a draw whose log
 holds a verdict as it is. Release 3.0's die gives a grid of 22 by 18
-windows of 9.72 by 9.51 um (396), and each draw judges 80 of them. When
-this record was written 11 draws had run (unseeded, seeds 1 to 8, 38 and
-39), each in 30 to 59 minutes and each without a marker. Together they
-judged 229 of the 396 windows, as below.
+windows of 9.72 by 9.51 um (396), and each draw judges 80 of them. 16
+draws ran before the rest were stopped to free the machine (the unseeded
+draw, seeds 1 to 11 and 36 to 39), each in 30 to 81 minutes on a loaded
+machine and each without a marker. Together they judged 249 of the 396
+windows, as below (``build/ways4/pd/reports/ways4_drc_windows.txt``).
 
 ==================================  ==================================
-Item                                After 11 draws
+Item                                After 16 draws
 ==================================  ==================================
-Windows judged                      229 of 396
-Spare groups wholly judged          32 of 45
-Spare groups in part                4 and 40
-Spare groups in no judged window    1, 3, 6, 23, 26, 28, 29, 30, 37,
-                                    38, 39
-Lane 1 bank columns                 25 windows, 16 judged; 17,0 18,1
-                                    18,2 19,1 20,0 20,1 20,3 21,1 21,2
-                                    unjudged
+Windows judged                      249 of 396
+Spare groups wholly judged          35 of 45
+Spare groups in part                40
+Spare groups in no judged window    1, 6, 23, 28, 29, 30, 37, 38, 39
+Lane 1 bank columns                 25 windows, 18 judged; 18,1 18,2
+                                    19,1 20,0 20,1 21,1 21,2 unjudged
 South VLAN row (ways 2 and 3)       15 windows, 5 judged; 12,0 to 12,3
                                     13,0 13,1 14,0 to 14,3 unjudged
 ==================================  ==================================
 
-The other 29 draws had not run, so the windows above that no draw judged
+The other 24 draws had not run, so the windows above that no draw judged
 are unchecked. The make target resumes where the logs end.
