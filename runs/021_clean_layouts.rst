@@ -46,8 +46,17 @@ Run 018's key files themselves were not on this machine to compare.
 2 Release 4.0's sign-off
 ========================
 
-``make signoff-run-4.0`` (the whole sign-off with ``--release``) on the
-clean clone's layout was stopped after 32 minutes by the machine's memory
-limit, while a CI run shared the machine; every check that had ended
-until then had passed. It was started again on the idle machine and had
-not ended when this record was written.
+``make signoff-run-4.0``, the whole sign-off with ``--release``, ran on
+the clean clone's layout of release 4.0 at commit c303df5. A first
+attempt was stopped after 32 minutes by the machine's memory limit while
+a CI run shared the machine; every check that had ended until then had
+passed. The second, on the idle machine, took 34 minutes and ended with
+``SIGNOFF PASS``: 30 checks passed, the record check among them (19 of
+19 figures within 2% of ``runs/signoff.csv``), and antenna, rebuilt,
+levels and faults had nothing to judge. Its figures equal run 019's:
++64.2 ps of setup at SS, +7.4 ps of hold at FF, 104.37 mW, 51,821 cells
+and 9,157.6 um2 without the spare cells, latency 11 cycles, one beat a
+cycle.
+
+The own checks of release 4.0 ran on run 019's build of the same files
+and not on this clone.

@@ -36,5 +36,5 @@ Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area
 018     c9a0346     release 3.0   +67.1   0        +4.3    0         0      9,211    ``018_release_3_0.rst``
 019     cbde237     4.0 trials    +64.2   0        +7.4    0         0      9,217    ``019_speed_trials.rst``
 020     6c7d672     DRC windows   --      --       --      --        0      --       ``020_drc_windows.rst``
-021     c303df5     six layouts   --      --       --      0         --     9,217    ``021_clean_layouts.rst``
+021     c303df5     six layouts   +64.2   0        +7.4    0         0      9,217    ``021_clean_layouts.rst``
 ======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
