@@ -250,7 +250,9 @@ CI_DIR := build/ci
 #   4. the same for release 3.0, whose pin segments are held to release
 #      2.0's placed layout;
 #   5. the same for release 4.0, with its mutants and coverage, its
-#      bench case and the lockstep test against release 2.1.
+#      bench case, the lockstep test against release 2.1 and the proofs
+#      of its counters, rewrite and output slice against release 2.1's,
+#      each with its failing case.
 CI_GROUPS := 1 2 3 4 5
 
 ci:
@@ -282,7 +284,8 @@ ci-group-4: ci-ways4 ways4-early ways4-ci-floorplan ways4-ci-floorplan-cases way
     ways4-power-sources
 
 ci-group-5: ci-speed speed-early speed-ci-floorplan speed-ci-floorplan-cases speed-equivalence \
-    speed-bench-fail-cases speed-lockstep speed-lockstep-fail-case
+    speed-bench-fail-cases speed-lockstep speed-lockstep-fail-case speed-unit-proofs \
+    speed-unit-proofs-fail-cases
 
 ci-signoff:
 	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
@@ -498,3 +501,4 @@ include scripts/lockstep.mk
 include scripts/tail_proof.mk
 include scripts/speed_tail_proof.mk
 include scripts/speed_rx_proof.mk
+include scripts/speed_unit_proofs.mk

@@ -421,9 +421,12 @@ S12   The measurements used release 2.1, not  minor     None needed: the speed g
                                                         gives.
 S13   The claims of unchanged behaviour,      moderate  Both RTL copies run in lockstep on      ``make speed-lockstep``
       cycle for cycle, have no check beyond             random traffic with resets, and every   and its case,
-      the bench; the overflow rule holds                port is compared in every cycle; a      ``a_beat_count``
-      only for counts up to 32.                         beat's count is asserted to be at most
-                                                        32.
+      the bench; the overflow rule holds                port is compared in every cycle; a      ``a_beat_count``,
+      only for counts up to 32.                         beat's count is asserted to be at most  ``make speed-rx-proof``
+                                                        32. Each changed unit is proved equal   and ``make speed-unit-
+                                                        to release 2.1's: the input and output  proofs``, each with its
+                                                        slices within beats, the counters, and  case, run 022
+                                                        the rewrite for counts up to 32.
 S14   A check of ``mac*_tvalid`` at the       minor     The bench phase also samples            ``+mac_reset_hold`` phase
       clock edges alone is weaker than the              ``mac*_tvalid`` right after
       pin gating that the interface states.             ``core_rst_n`` falls.
