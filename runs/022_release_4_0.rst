@@ -47,3 +47,32 @@ part of the repository. CI runs them in its fifth group. What they leave
 out: the byte count's bound is asserted by the bench, not proved; the
 output slice's data fields may differ while tvalid is low, as the
 lockstep test also shows; scan shift is not covered.
+
+2 Further drc draws of release 3.0
+==================================
+
+``make ways4-drc-more`` (run 020, section 2) went on from its logs on the
+working checkout's build, whose release 3.0 GDS is run 018's
+(055cb2bd27256625): seeds 12 to 16 ran, two or three side by side at
+three threads each, beside the clean build's first sign-offs, in 47 to
+58 minutes each, every one without a marker. They were then stopped to
+give the clean build the machine. With the 16 draws of run 020, 21 of
+the 40 draws have run; the record of the 21
+(``build/ways4/pd/reports/ways4_drc_windows.txt``, written by the target
+with ``WAYS4_DRC_DRAWS`` naming them) gives:
+
+==================================  ==================================
+Item                                After 21 draws
+==================================  ==================================
+Windows judged                      260 of 396
+Spare groups wholly judged          35 of 45
+Spare groups in part                6, 28, 40
+Spare groups in no judged window    1, 23, 29, 30, 37, 38, 39
+Lane 1 bank columns                 25 windows, 18 judged; 18,1 18,2
+                                    19,1 20,0 20,1 21,1 21,2 unjudged
+South VLAN row (ways 2 and 3)       15 windows, 5 judged; 12,0 to 12,3
+                                    13,0 13,1 14,0 to 14,3 unjudged
+==================================  ==================================
+
+Seeds 17 to 35 have not run, so the windows that no draw judged are
+unchecked; the target resumes from the logs in ``build/ways4/drc``.
