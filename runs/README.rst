@@ -37,4 +37,5 @@ Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area
 019     cbde237     4.0 trials    +64.2   0        +7.4    0         0      9,217    ``019_speed_trials.rst``
 020     6c7d672     DRC windows   --      --       --      --        0      --       ``020_drc_windows.rst``
 021     c303df5     six layouts   +64.2   0        +7.4    0         0      9,217    ``021_clean_layouts.rst``
+022     bb33c57     release 4.0   +64.2   0        +7.4    0         0      9,217    ``022_release_4_0.rst``
 ======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
