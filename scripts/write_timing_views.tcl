@@ -40,10 +40,24 @@ write_timing_model -library_name ${name}_$corner $model
 # Grade derates and reset bounds
 # ======================================================================
 
-# The core reset also clears the first flip-flop of the core-ready
-# synchronizer on mgmt_clk, where the 4 ns period would give it four
-# times its 1 ns bound
-set reset_bounds {core_rst_n 1000 mgmt_rst_n 4000}
+# The reset releases take the bounds of the release's own functional
+# constraints. The core reset also clears the first flip-flop of the
+# core-ready synchronizer on mgmt_clk, whose period would otherwise give
+# that arc a looser bound than the core reset's.
+set reset_bounds {}
+set sdc_file [open $::env(VIEW_SDC)]
+foreach line [split [read $sdc_file] "\n"] {
+  if {[regexp {^set_max_delay\s+([0-9.]+)\s.*-from \[get_ports (core_rst_n|mgmt_rst_n)\]} $line -> bound port]} {
+    dict set reset_bounds $port $bound
+  }
+}
+close $sdc_file
+foreach port {core_rst_n mgmt_rst_n} {
+  if {![dict exists $reset_bounds $port]} {
+    error "$::env(VIEW_SDC) gives no bound for the release of $port"
+  }
+}
+puts "reset bounds: $reset_bounds"
 set periods {}
 foreach clock {core_clk mgmt_clk} {
   dict set periods $clock [get_property [get_clocks $clock] period]
