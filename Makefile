@@ -233,27 +233,25 @@ check-floorplan-cases: $(PD_DIR)/5_place.odb
 
 CI_DIR := build/ci
 
-.PHONY: ci ci-prepare ci-group-1 ci-group-2 ci-group-3 ci-group-4 ci-signoff ci-equivalence ci-early \
-        ci-eco1 ci-rev2 ci-eco2 ci-ways4
+.PHONY: ci ci-prepare ci-group-1 ci-group-2 ci-group-3 ci-rel22 ci-rel31 ci-rel41 \
+        rel22-early rel22-equivalence
 
-# The README's test command. The syntheses and placements that several
-# parts read are made first, one after the other; four groups then run
-# side by side, each with its own log, at the thread counts of the
-# release build:
-#   1. release 1.0's function checks, the placed netlist against the
-#      RTL, the early sign-off, the floorplan and scan check with its
-#      failing cases, the four-state run, the bench's seeded faults and
-#      the stream case;
-#   2. the function checks and bench cases of releases 1.1 and 2.1;
-#   3. release 2.0's function checks, early sign-off, floorplan and scan
-#      check and the proof of its placed netlist;
-#   4. the same for release 3.0, whose pin segments are held to release
-#      2.0's placed layout;
-#   5. the same for release 4.0, with its mutants and coverage, its
-#      bench case, the lockstep test against release 2.1 and the proofs
-#      of its counters, rewrite and output slice against release 2.1's,
-#      each with its failing case.
-CI_GROUPS := 1 2 3 4 5
+# The README's test command, on the current releases 2.2, 3.1 and 4.1.
+# The syntheses and placements that several parts read are made first,
+# one after the other; three groups then run side by side, each with its
+# own log, at the thread counts of the release build:
+#   1. release 2.2's function checks with its mutants and coverage, its
+#      early sign-off, floorplan and scan check with its failing cases,
+#      the placed netlist proved against its RTL, the four-state run,
+#      the bench's seeded faults, the bubble case on release 2.1's RTL
+#      and the stream case;
+#   2. the same for release 3.1, whose pin segments are held to release
+#      2.0's placed layout, with its supply feed points;
+#   3. the same for release 4.1, with its mutants and coverage, its bench
+#      case, the lockstep test against release 2.2 and the proofs of its
+#      counters, rewrite and output slice against release 2.2's, each
+#      with its failing case.
+CI_GROUPS := 1 2 3
 
 ci:
 	@mkdir -p $(CI_DIR)/logs
@@ -271,55 +269,38 @@ ci:
 	done; \
 	exit $$status
 
-ci-prepare: place eco1-synth eco2-src rev2-place ways4-place speed-place
+ci-prepare: eco1-synth rev2-place rel22-place rel31-place rel41-place
 
-ci-group-1: ci-signoff ci-equivalence ci-early check-floorplan check-floorplan-cases fourstate \
-    bench-fail-cases stream-fail-cases
+ci-group-1: ci-rel22 rel22-early rel22-floorplan rel22-floorplan-cases rel22-equivalence rel22-fourstate \
+    bench-fail-cases rel22-bench-fail-cases stream-fail-cases
 
-ci-group-2: ci-eco1 eco1-bench-fail-cases ci-eco2 eco2-bench-fail-cases
+ci-group-2: ci-rel31 rel31-early rel31-ci-floorplan rel31-ci-floorplan-cases rel31-equivalence \
+    rel31-power-sources
 
-ci-group-3: ci-rev2 rev2-early rev2-floorplan rev2-equivalence
-
-ci-group-4: ci-ways4 ways4-early ways4-ci-floorplan ways4-ci-floorplan-cases ways4-equivalence \
-    ways4-power-sources
-
-ci-group-5: ci-speed speed-early speed-ci-floorplan speed-ci-floorplan-cases speed-equivalence \
-    speed-bench-fail-cases speed-lockstep speed-lockstep-fail-case speed-unit-proofs \
-    speed-unit-proofs-fail-cases
-
-ci-signoff:
-	signoff run signoff/balloch_txas.toml --only $(CI_CHECKS) --out $(CI_DIR)/signoff
-
-ci-equivalence: $(PD_DIR)/5_place.odb
-	$(MAKE) --no-print-directory check-netlist CHECK_DB=$(PD_DIR)/5_place.odb
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=build/checks/netlist/5_place.v
-
-ci-early: $(PD_DIR)/5_place.odb
-	signoff run signoff/balloch_txas.toml --early $(PD_DIR)/5_place.def --out $(CI_DIR)/early
+ci-group-3: ci-rel41 rel41-early rel41-ci-floorplan rel41-ci-floorplan-cases rel41-equivalence \
+    rel41-bench-fail-cases rel41-lockstep rel41-lockstep-fail-case rel41-unit-proofs \
+    rel41-unit-proofs-fail-cases
 
 CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-ci-eco1: eco1-src
-	signoff run signoff/balloch_txas_eco1.toml --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/eco1
+ci-rel22: rel22-src
+	signoff run $(REL22_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/rel22
 
-CI_ECO1_CHECKS ?= lock,design,bench
+ci-rel31: rel31-src
+	signoff run $(REL31_CONFIG) --only lock,design,bench --out $(CI_DIR)/rel31
 
-ci-rev2: eco1-src
-	signoff run signoff/balloch_txas_rev2.toml --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/rev2
+ci-rel41: rel41-src
+	signoff run $(REL41_CONFIG) --only $(CI_CHECKS) --out $(CI_DIR)/rel41
 
-ci-eco2: eco2-src
-	signoff run signoff/balloch_txas_eco2.toml --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/eco2
+# The early sign-off on the placed layout, and the placed netlist proved
+# against the copy's RTL
+rel22-early: rel22-place
+	signoff run $(REL22_CONFIG) --early $(REL22_PD)/5_place.def --out $(CI_DIR)/rel22_early
 
-ci-ways4: ways4-src
-	signoff run $(WAYS4_CONFIG) --only $(CI_ECO1_CHECKS) --out $(CI_DIR)/ways4
-
-# CI routes no layout, so release 3.0's pin segments are held to
-# release 2.0's placed one
-ways4-ci-floorplan:
-	@$(MAKE) --no-print-directory ways4-floorplan WAYS4_PIN_REFERENCE=$(REV2_PD)/5_place.def
-
-ways4-ci-floorplan-cases:
-	@$(MAKE) --no-print-directory ways4-floorplan-cases WAYS4_PIN_REFERENCE=$(REV2_PD)/5_place.def
+rel22-equivalence: rel22-place
+	@$(REL22_MAKE) check-netlist CHECK_DB=$(REL22_PD)/5_place.odb CHECKS_DIR=$(REL22_DIR)/checks
+	@$(REL22_MAKE) equivalence EQ_NETLIST=$(REL22_DIR)/checks/netlist/5_place.v \
+	  EQ_DIR=$(realpath build)/rel22/eqcheck
 
 # ======================================================================
 # Sign-off
@@ -327,32 +308,29 @@ ways4-ci-floorplan-cases:
 
 SIGNOFF_DIR := build/signoff/balloch_txas
 
-# Release 1.0 from synthesis to GDS with its repair ECO, release 1.1's
-# reference netlist and ECO on that layout, release 2.0's new layout of
-# release 1.1, release 2.1's reference netlist and metal-only ECO on
-# release 2.0, release 3.0's four-way layout and release 4.0's layout
-# at 833 ps. Each then gets the sign-off command with the release bars,
-# the project's own measurements and their failing cases; 1.0, 2.0, 3.0
-# and 4.0 also their closure reports (1.0 with the stream case), 1.1 and
-# 2.1 their bench cases, 2.0, 2.1, 3.0 and 4.0 the spare-cell check and
-# the floorplan and scan check, 2.1 the records of its layers, clock
-# leaf and DRC windows with the own check on the clips of the two
-# windows that no draw judged, and 3.0 and 4.0 their pin segments against
-# release 2.1's. Any failure fails the target, after all have run.
+# Releases 2.2, 3.1 and 4.1 from synthesis to GDS, each laid out anew,
+# with release 1.0's and release 2.0's layouts, whose reports and pins
+# the new releases' checks compare with. Each new release then gets the
+# sign-off command with the release bars, the project's own
+# measurements and their failing cases: the layout checks, the
+# spare-cell check, the floorplan and scan check and the closure
+# reports of each, release 2.2's bench case on release 2.1's RTL and the
+# stream case, release 3.1's feed points, and release 4.1's bench case,
+# lockstep test, tail proof and input slice proof against release 2.2,
+# each with its case. Any failure fails the target, after all have run.
 #
-# The four chains of layouts are built side by side, each stage at the
+# The chains of layouts are built side by side, each stage at the
 # thread count of the release build. The sign-offs run one at a time,
 # since one takes most of the machine's memory; each release's own
-# checks run beside the next release's sign-off, one release after the
-# other.
-SIGNOFF_RELEASES := 1.0 1.1 2.0 2.1 3.0 4.0
+# checks run beside the next release's sign-off.
+SIGNOFF_RELEASES := 2.2 3.1 4.1
 SIGNOFF_RUN_DIR  := build/signoff/run
 
 .PHONY: signoff signoff-layouts $(addprefix signoff-run-,$(SIGNOFF_RELEASES)) \
         $(addprefix signoff-checks-,$(SIGNOFF_RELEASES))
 
 signoff: signoff-layouts
-	@rm -rf $(SIGNOFF_RUN_DIR)
+	@rm -rf $(SIGNOFF_RUN_DIR)/signoff_* $(SIGNOFF_RUN_DIR)/checks_*
 	@mkdir -p $(SIGNOFF_RUN_DIR)
 	@status=0; \
 	( for release in $(SIGNOFF_RELEASES); do \
@@ -374,12 +352,13 @@ signoff: signoff-layouts
 
 signoff-layouts:
 	@mkdir -p $(SIGNOFF_RUN_DIR)
-	@$(MAKE) --no-print-directory synth eco1-synth eco2-synth ways4-synth speed-synth
+	@$(MAKE) --no-print-directory synth eco1-synth rel22-synth rel31-synth rel41-synth
 	@status=0; pids=""; \
-	$(MAKE) --no-print-directory final eco1-final > $(SIGNOFF_RUN_DIR)/layout_1.log 2>&1 & pids="$$pids $$!"; \
-	$(MAKE) --no-print-directory rev2-final eco2-final > $(SIGNOFF_RUN_DIR)/layout_2.log 2>&1 & pids="$$pids $$!"; \
-	$(MAKE) --no-print-directory ways4-final > $(SIGNOFF_RUN_DIR)/layout_3.log 2>&1 & pids="$$pids $$!"; \
-	$(MAKE) --no-print-directory speed-final > $(SIGNOFF_RUN_DIR)/layout_4.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory final > $(SIGNOFF_RUN_DIR)/layout_1.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory rev2-final > $(SIGNOFF_RUN_DIR)/layout_2.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory rel22-final > $(SIGNOFF_RUN_DIR)/layout_3.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory rel31-final > $(SIGNOFF_RUN_DIR)/layout_4.log 2>&1 & pids="$$pids $$!"; \
+	$(MAKE) --no-print-directory rel41-final > $(SIGNOFF_RUN_DIR)/layout_5.log 2>&1 & pids="$$pids $$!"; \
 	chain=0; \
 	for pid in $$pids; do \
 	  chain=$$((chain + 1)); \
@@ -388,47 +367,35 @@ signoff-layouts:
 	done; \
 	exit $$status
 
-signoff-run-1.0:
-	signoff run signoff/balloch_txas.toml --release --out $(SIGNOFF_DIR)
+signoff-run-2.2:
+	signoff run $(REL22_CONFIG) --release --out build/signoff/balloch_txas_rel22
 
-signoff-run-1.1:
-	signoff run signoff/balloch_txas_eco1.toml --release --out $(ECO1_SIGNOFF_DIR)
+signoff-run-3.1:
+	signoff run $(REL31_CONFIG) --release --out build/signoff/balloch_txas_rel31
 
-signoff-run-2.0:
-	signoff run $(REV2_CONFIG) --release --out $(REV2_SIGNOFF_DIR)
+signoff-run-4.1:
+	signoff run $(REL41_CONFIG) --release --out build/signoff/balloch_txas_rel41
 
-signoff-run-2.1:
-	signoff run $(ECO2_CONFIG) --release --out $(ECO2_SIGNOFF_DIR)
+signoff-checks-2.2: rel22-checks rel22-fourstate rel22-floorplan rel22-floorplan-cases rel22-closure-reports \
+    rel22-checks-fail-cases rel22-bench-fail-cases rev2-repair-buffers-cases stream-fail-cases
 
-signoff-run-3.0:
-	signoff run $(WAYS4_CONFIG) --release --out $(WAYS4_SIGNOFF_DIR)
+signoff-checks-3.1: rel31-checks rel31-fourstate rel31-floorplan rel31-floorplan-cases rel31-closure-reports \
+    rel31-checks-fail-cases rel31-power-sources
 
-signoff-run-4.0:
-	signoff run $(SPEED_CONFIG) --release --out $(SPEED_SIGNOFF_DIR)
+signoff-checks-4.1: rel41-checks rel41-fourstate rel41-floorplan rel41-floorplan-cases rel41-closure-reports \
+    rel41-checks-fail-cases rel41-bench-fail-cases rel41-lockstep rel41-lockstep-fail-case \
+    rel41-tail-proof rel41-tail-proof-fail-case rel41-rx-proof rel41-rx-proof-fail-case
 
-signoff-checks-1.0: checks fourstate closure-reports checks-fail-cases closure-reports-fail-cases stream-fail-cases
+# The hand-off views of the three releases
+.PHONY: release-views
 
-signoff-checks-1.1: eco1-checks eco1-fourstate eco1-checks-fail-cases eco1-bench-fail-cases
-
-signoff-checks-2.0: rev2-checks rev2-fourstate rev2-floorplan rev2-floorplan-cases rev2-closure-reports \
-    rev2-checks-fail-cases rev2-repair-buffers-cases
-
-signoff-checks-2.1: eco2-checks eco2-fourstate eco2-floorplan eco2-checks-fail-cases eco2-bench-fail-cases \
-    eco2-layers eco2-leaf eco2-drc-cover eco2-drc-clips eco2-drc-clips-fail-case
-
-signoff-checks-3.0: ways4-checks ways4-fourstate ways4-floorplan ways4-floorplan-cases ways4-closure-reports \
-    ways4-checks-fail-cases ways4-power-sources
-
-signoff-checks-4.0: speed-checks speed-fourstate speed-floorplan speed-floorplan-cases speed-closure-reports \
-    speed-checks-fail-cases speed-bench-fail-cases speed-lockstep speed-lockstep-fail-case \
-    speed-tail-proof speed-tail-proof-fail-case speed-rx-proof speed-rx-proof-fail-case
+release-views: rel22-views rel31-views rel41-views
 
 # First 16 hex digits of each release's final DEF and GDS and of its
 # netlist, slow Liberty and LEF views, as the run records list them.
-# The views come from make views; a file not built is named so.
-RELEASE_FOLDERS = 1.0:$(PD_DIR):build/views 1.1:$(ECO1_PD):$(ECO1_DIR)/views \
-                   2.0:$(REV2_PD):$(REV2_DIR)/views 2.1:$(ECO2_PD):$(ECO2_DIR)/views \
-                   3.0:$(WAYS4_PD):$(WAYS4_DIR)/views 4.0:$(SPEED_PD):$(SPEED_DIR)/views
+# The views come from make release-views; a file not built is named so.
+RELEASE_FOLDERS = 2.2:$(REL22_PD):$(REL22_DIR)/views 3.1:$(REL31_DIR)/pd:$(REL31_DIR)/views \
+                   4.1:$(REL41_DIR)/pd:$(REL41_DIR)/views
 
 .PHONY: release-hashes
 
@@ -502,3 +469,10 @@ include scripts/tail_proof.mk
 include scripts/speed_tail_proof.mk
 include scripts/speed_rx_proof.mk
 include scripts/speed_unit_proofs.mk
+
+# ======================================================================
+# Releases 2.2, 3.1 and 4.1
+# ======================================================================
+
+# The register bubble mend on releases 2.1, 3.0 and 4.0, laid out anew
+include scripts/bubble.mk
