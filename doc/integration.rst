@@ -107,12 +107,14 @@ the least input and clock slews.
 ====================  ===================================  ===================================  ==========================  =======================
 Arc                   Block's own timing                   Hand-off view                        Direction                   Figure (run 008)
 ====================  ===================================  ===================================  ==========================  =======================
-``core_rst_n``        ``set_max_delay`` 1 ns from the      Liberty model: release (rising       same bound where the top    model arcs at SS,
-                      pin to its registers, both edges,    edge) only, as setup arcs against    clocks the release; looser  derated: -22.9 ps
-                      unclocked, clock latency ignored,    ``core_clk`` and ``mgmt_clk``. The   where it leaves the reset   against ``core_clk``,
-                      no hold check                        ``mgmt_clk`` arc is shortened by     unclocked, because no arc   +3086.3 ps against
-                                                           3 ns to the 1 ns bound. The          is then checked             ``mgmt_clk`` (+57.9 ps
-                                                           assertion appears only in the arcs                               before the bound)
+``core_rst_n``        ``set_max_delay`` of one             Liberty model: release (rising       same bound where the top    model arcs at SS,
+                      ``core_clk`` period (1 ns, 833 ps    edge) only, as setup arcs against    clocks the release; looser  derated: -22.9 ps
+                      in releases 4.0 and 4.1) from the    ``core_clk`` and ``mgmt_clk``. The   where it leaves the reset   against ``core_clk``,
+                      pin to its registers, both edges,    ``mgmt_clk`` arc is shortened to     unclocked, because no arc   +3086.3 ps against
+                      unclocked, clock latency ignored,    the same bound, which the views      is then checked             ``mgmt_clk`` (+57.9 ps
+                      no hold check                        take from the release's own                                      before the bound)
+                                                           functional constraints. The
+                                                           assertion appears only in the arcs
                                                            to ``sch*_tready`` and
                                                            ``mac*_tvalid``
 ``mgmt_rst_n``        ``set_max_delay`` 4 ns from the      Liberty model: release only, as a    as for ``core_rst_n``       +31.7 ps against
@@ -609,8 +611,8 @@ holds ``reg_req`` and its fields until it samples ``reg_ack`` high, and
 ``reg_ack`` is high for exactly one cycle with ``reg_rdata`` valid in it.
 ``reg_req`` may stay high into the next access. The interface
 specification gives the protocol in section 2, the outcome of requests that
-meet in section 4, and the latency bounds (16 ``mgmt_clk`` cycles without
-traffic, 40 under full traffic) in section 5.
+meet in section 4, and the latency bounds (16 ``mgmt_clk`` cycles with no
+frame in the block, 40 under any traffic) in section 5.
 
 7 Scan
 ======
@@ -650,6 +652,8 @@ A test runs as follows:
    gate, it also runs every gated clock during the shift.
 4. ``scan_en`` is lowered for the capture cycles and raised again to shift
    the result out.
+5. Both resets are applied before the block returns to the functional
+   mode.
 
 ``scan_en`` is timed in the shift mode as an input of ``core_clk`` with a
 budget of 2000 ps, so that its change reaches every scan flip-flop and every

@@ -51,10 +51,17 @@ Port               Dir    Width   Clock        Budget     Function
 =================  =====  ======  ===========  =========  ==========================================
 
 Release 4.0 runs ``core_clk`` at 1.2 GHz (833 ps) with the same budgets,
-and every port behaves as given here, cycle for cycle. Outside a beat,
-while ``mac*_tvalid`` is low, the other ``mac*`` stream outputs carry no
+and every port behaves as in release 2.1, cycle for cycle. Release 4.1
+stands to release 2.2 in the same way. Outside a beat, while
+``mac*_tvalid`` is low, the other ``mac*`` stream outputs carry no
 meaning, and release 4.0 may hold values there that differ from release
-2.1's, unknown ones after a reset among them.
+2.1's, unknown ones after a reset among them. Inside a beat, the ``tdata``
+bytes whose ``tkeep`` bit is low carry no meaning either, and may differ.
+
+Releases 2.2, 3.1 and 4.1 differ from releases 2.1, 3.0 and 4.0 only in the
+register bubble, which from them on holds no beat of a frame that the block
+has started to accept. The specification gives the bubble in section 2.7, and the ports
+that it changes and the limitation of the earlier releases in section 12.8.
 
 The budget of ``scan_en`` holds in scan shift, where both clocks run at
 10 ns. ``scan_in[14:0]`` and ``scan_out[14:0]`` belong to ``core_clk`` and
@@ -72,8 +79,8 @@ sweep ends, and ``mac*_tvalid`` is low while ``core_rst_n`` is low.
 The master raises ``reg_req`` with ``reg_we``, ``reg_addr`` and
 ``reg_wdata``, and holds all four until it samples ``reg_ack`` high.
 ``reg_ack`` is high for exactly one ``mgmt_clk`` cycle. For a read,
-``reg_rdata`` is valid in that cycle and holds until the next
-acknowledge. For a write, ``reg_rdata`` is 0 in that cycle.
+``reg_rdata`` is valid in that cycle, and for a write it is 0. It holds
+that value until the next acknowledge, after a write as after a read.
 
 ``reg_req`` may stay high from one access into the next. The master then
 changes the fields at the edge at which it samples ``reg_ack`` high, and the
@@ -117,13 +124,15 @@ the table holds, unless its VF's policy entry has ``spoof_check_off`` set
 (release 2.1); release 1.0 passes it when a valid way holds its SA and gVF. A table entry is written whole in
 one SRAM write, at the access to its address, so the staging registers may
 be written in any order beforehand and keep their values afterwards. The
-STAGE and CLASS registers are 0 after a core reset.
+STAGE, CLASS and COUNTER_HI registers are 0 after a core reset.
 
 4 Requests that meet
 ====================
 
-The table below gives the outcome wherever two requests meet on one address
-or resource.
+A frame whose first beat is accepted after a write's ``reg_ack`` uses the
+written value, for every table, CLASS register and tag mode. The table
+below gives the outcome wherever two requests meet on one address or
+resource.
 
 ==========================================  ==============================================================
 Case                                        Outcome
@@ -161,15 +170,26 @@ First access after a reset ends             Accepted and carried out; after a co
 
 A register access completes within the bound below, counted from the
 ``mgmt_clk`` edge that first samples ``reg_req`` high, with the previous
-access complete, to the edge that samples ``reg_ack`` high.
+access complete, to the edge that samples ``reg_ack`` high. With
+``reg_req`` held from one access into the next, the count starts at the
+edge that samples the previous ``reg_ack`` high.
 
-===================================================  ===================
-Condition                                            Bound
-===================================================  ===================
-No traffic                                           16 ``mgmt_clk``
-Full traffic on both lanes, any frame size           40 ``mgmt_clk``
-===================================================  ===================
+====================================================================  ===================
+Condition                                                             Bound
+====================================================================  ===================
+No frame in the block from the raise of ``reg_req`` to ``reg_ack``    16 ``mgmt_clk``
+Any traffic                                                           40 ``mgmt_clk``
+====================================================================  ===================
 
-Under full traffic a table write or counter read waits at most 32 core
-cycles before it asks for a bubble, and the bubble frees a slot within 8
-more cycles. The crossing adds up to 5 ``mgmt_clk`` cycles each way.
+Under full traffic a table write or counter read waits at most 32
+``core_clk`` cycles before it asks for a bubble. From releases 2.2, 3.1 and
+4.1 the lane then has a free lookup slot within 4 ``core_clk`` cycles of
+the request and a free counter read slot within 14, whatever the traffic,
+because a frame in progress leaves the slots free until its end and the
+bubble parts it from the next frame. The read slot comes later because a
+frame's end reaches the counters 10 cycles after it leaves the input skid.
+The crossing adds up to 5 ``mgmt_clk`` cycles each way.
+
+In releases up to 2.1, 3.0 and 4.0 a bubble that begins in the idle cycle
+after a one-beat frame can free no slot, and the access asks again after 32
+more ``core_clk`` cycles, which stays within the bound of 40.

@@ -203,20 +203,40 @@ only:
   cycles apart (a one-beat frame is both);
 - after the last beat of a frame whose output needs one more beat than its
   input, the next cycle carries no beat (the reservation);
-- a register-port bubble request holds beats back for two cycles.
+- after a register bubble, the next frame's first beat leaves at least three
+  cycles after the previous frame's last beat, four if that frame had one
+  beat, and a one-beat frame at least four cycles after it.
 
 The output needs one more beat when the last input beat holds *b* bytes and
 the mode is insert one with *b* > 28, or insert two with *b* > 24. The
 reservation is made whatever the verdict, because it is decided before the
 verdict is known.
 
+A register bubble parts two frames to free slots for the register port
+(section 3), and each spacing of the third rule is two cycles more than the
+first rule alone gives. A bubble request is held until it binds, in the first
+cycle in which the input skid is empty and the next beat to be accepted is a
+first beat. While it waits to bind, ``sch*_tready`` is low whenever the next
+beat would be a first beat, so no beat of a frame that has started is held.
+Once the request is bound, ``sch*_tready`` stays low until the next first
+beat can be accepted to leave in the following cycle. A one-beat frame after
+a longer frame may then wait one cycle in the skid, as its end spacing
+allows without a bubble. The bubble ends when that first beat leaves. A
+request is not withdrawn when its access completes in a slot that traffic
+left free, so it can still bind and cost its cycles. This is the bubble of
+releases 2.2, 3.1 and 4.1. In releases up to 2.1, 3.0 and 4.0 a bubble
+request holds the beats in the skid for two cycles wherever it falls,
+accepted beats included (section 12.8).
+
 A priority frame in strip mode never needs a reserved cycle. Each of its
 output beats takes 4 bytes of the next input beat, which the rewrite reads
 from the holding stage behind it, so output beat *k* leaves in input beat
 *k*'s cycle. When that stage holds no beat, because the scheduler paused
-inside the frame or a register bubble fell inside it, the rewrite keeps the
-beat in its first stage and drops the empty cycle behind it. A last input
-beat of 4 bytes or fewer leaves inside the previous output beat.
+inside the frame, the rewrite keeps the beat in its first stage and drops the
+empty cycle behind it. From releases 2.2, 3.1 and 4.1 a register bubble never
+falls inside a frame, and in earlier releases one that does is handled in the
+same way. A last input beat of 4 bytes or fewer leaves inside the previous
+output beat.
 
 The lane issues one lookup per frame on its first beat. The holding stages
 advance together in every cycle that the MAC side has not stalled, so beats,
@@ -228,9 +248,9 @@ testbench asserts it.
 
 ``mac*_tready`` drives the load enables of the output register and its skid
 directly. The rest of the lane sees a registered stall, so no combinational
-path runs from ``mac*_tready`` to ``sch*_tready``. Release 4.0 keeps these
-rules and this timing at every port, with the skid slots, clock gates and
-stall copy of section 12.7.
+path runs from ``mac*_tready`` to ``sch*_tready``. Release 4.0 keeps release
+2.1's rules and timing at every port, and release 4.1 those of release 2.2,
+with the skid slots, clock gates and stall copy of section 12.7.
 
 2.8 Throughput and latency
 --------------------------
@@ -243,7 +263,10 @@ cycles.
 Latency is counted from the clock edge that accepts a frame's first beat to
 the edge that presents its first output beat, with ``mac*_tready`` high and
 the frame's beats offered back to back. It is at most 13 cycles for every
-frame, and the table below gives the budget.
+frame, and the table below gives the budget. From releases 2.2, 3.1 and 4.1
+a register bubble adds no cycle to it, since the one-cycle wait of a one-beat
+frame is the end spacing's.
+Section 12.8 gives the limit of earlier releases.
 
 =====================================  ========
 Step                                   Cycles
@@ -286,7 +309,8 @@ Table           Macro                 Count    Entry
 MAC allow       ``fakeram_256x64``    8        [47:0] MAC, [55:48] gVF, [56] valid
 VLAN allow      ``fakeram7_256x32``   4        [11:0] VID, [19:12] gVF, [20] valid
 Policy          ``fakeram_256x128``   1        [15:0] S-tag TCI, [31:16] C-tag TCI,
-                                               [47:32] class mask, [49:48] tag mode,
+                                               [47:32] class mask (bit 32 + *i* for
+                                               class *i*), [49:48] tag mode,
                                                [50] ``spoof_check_off`` (release 2.1)
 Counters        ``fakeram7_128x64``   8        64-bit count
 ==============  ====================  =======  =========================================
@@ -332,9 +356,10 @@ two cycles, so frame updates alone can fill every read slot.
 
 After a core reset the register core writes zero to every address of every
 table and counter bank, 256 cycles in all. Both ``sch*_tready`` and the
-register acknowledge stay low until the sweep ends. After the sweep every
-VF is transparent with a class mask of 0, so every frame is dropped until
-software writes the tables.
+register acknowledge stay low until the sweep ends, and ``sch*_tready``
+rises at most 260 ``core_clk`` cycles after ``core_rst_n`` is released.
+After the sweep every VF is transparent with a class mask of 0, so every
+frame is dropped until software writes the tables.
 
 2.12 SRAM enables and clocks
 ----------------------------
@@ -392,9 +417,16 @@ changes data that the other side is capturing.
 
 A table write waits for a free lookup slot, and a counter read for a free
 read slot of its bank. A register access that has waited 32 cycles asks a
-lane for a two-cycle input bubble (lane 0 for a table write, the counter's
-own lane for a counter read), which frees one slot whatever the lane's
-phase. The management port is therefore never starved.
+lane for a bubble (section 2.7), lane 0 for a table write and the counter's
+own lane for a counter read, and asks again every 32 cycles while it waits.
+At full load a bubble costs the lane at most two input cycles and parts two frame
+starts and two frame ends by at least four unstalled cycles. With both lanes
+saturated, a frame start every two cycles on each lane, this frees at least
+one lookup slot of the lane and one read slot of each of its counter banks,
+in either phase, so from releases 2.2, 3.1 and 4.1 one bubble always frees a
+slot. In earlier releases a bubble that begins in the idle cycle after a
+one-beat frame can free no slot, and the access asks again after 32 more
+cycles. The management port is therefore never starved.
 
 4 Clocks and resets
 ===================
@@ -412,6 +444,7 @@ Clock         Period    Domain      Use
 ============  ========  ==========  ===============================================
 
 The two clocks are asynchronous. In scan shift both run at 10 ns.
+``mgmt_clk`` may stop while no register access is in progress.
 
 4.2 Resets
 ----------
@@ -450,8 +483,9 @@ that the core had already carried out before the reset is carried out again,
 because its acknowledge was lost. An acknowledge that was already crossing
 when the reset began can still pulse ``reg_ack`` in the first three
 ``mgmt_clk`` cycles after ``core_rst_n`` falls, with the correct read data of
-an access that the core completed before the reset. After those three cycles
-``reg_ack`` never pulses while the core is in reset or sweeping.
+an access that the core completed before the reset. An access acknowledged
+in that window is complete and is not carried out again. After those three
+cycles ``reg_ack`` never pulses while the core is in reset or sweeping.
 
 4.4 A management reset alone
 ----------------------------
@@ -459,14 +493,20 @@ an access that the core completed before the reset. After those three cycles
 Traffic, tables and counters are unaffected. A request that the core has
 not yet taken is dropped, so an access happens whole or not at all. An
 access that the core has taken is carried out and completes without
-``reg_ack``. After
-the release the management side waits for busy to read low before it starts
-a request, so the first access can take a few cycles longer.
+``reg_ack``. A request that is high at the release, held through the reset
+or raised during it, starts a new access. After the release the management
+side waits for busy to read low before it starts a request, so the first
+access can take a few cycles longer. It completes within twice the bound
+that applies in the interface specification's section 5, counted from the
+later of the release and the raise of ``reg_req``.
 
 4.5 Both resets
 ---------------
 
-Both resets together act as a core reset with no request pending.
+The resets act together when both are low at the same time, as a core reset
+with no request pending. A management reset that begins after
+the core reset has been released, during the sweep, acts as a management
+reset alone.
 
 5 Test
 ======
@@ -1021,6 +1061,12 @@ Release  Change                                    Layout
                                                    7.4 and 12.6)
 4.0      release 2.1's function with ``core_clk``  new layout in 2.0's outline
          at 1.2 GHz                                and pins (section 12.7)
+2.2      release 2.1's function with the register  new layout in 2.0's outline
+         bubble of section 2.7                     and pins (section 12.8)
+3.1      release 3.0 with that bubble              new layout in 3.0's outline
+                                                   (section 12.8)
+4.1      release 4.0 with that bubble              new layout in 2.0's outline
+                                                   and pins (section 12.8)
 =======  ========================================  ===============================
 
 Release 1.1 changes nothing else. The verdict order, the counters, the
@@ -1231,8 +1277,10 @@ at least 3.3 ns.
 Its sources are release 2.1's patched copy with the patches in
 ``eco/speed/``, made on a copy by make. The RTL changes move logic off the
 paths that missed at 833 ps. None adds a pipeline stage, so every port
-behaves as in release 2.1, cycle for cycle, and the latency budget of
-section 2.8 stays at 12 cycles. The changes are listed below.
+behaves as in release 2.1, cycle for cycle, apart from the ``mac*`` output
+bits that carry no meaning (interface specification, section 1), and the
+latency budget of section 2.8 stays at 12 cycles. The changes are listed
+below.
 
 =====================  =============================================================
 Unit                   Change
@@ -1283,3 +1331,43 @@ power at the workload below 106.79 mW (release 2.1's 69.61 mW of SRAMs at
 833 ps, its 30.73 mW of standard cells scaled by the clock to 36.88 mW,
 and 0.30 mW for the 112 added flip-flops with their share of the tree);
 and setup slack at SS in ``func`` of at least +42 ps, 5% of the period.
+
+12.8 Releases 2.2, 3.1 and 4.1
+------------------------------
+
+Releases 2.2, 3.1 and 4.1 change the register bubble of the input slice so
+that a bubble holds no beat of a frame that has started (section 2.7). Release 2.2 is release 2.1's function with the change, laid out anew
+in release 2.0's footprint with release 2.0's methods. Release 3.1 is
+release 3.0 with the change, laid out anew in release 3.0's outline, and
+release 4.1 is release 4.0 with the change, laid out anew in release 2.0's
+footprint. Every port behaves as in the release that each replaces, cycle
+for cycle, apart from ``sch*_tready``, the timing of frames around a bubble
+and the cycle of ``reg_ack`` for an access that needed a bubble.
+
+The input slice adds five flip-flops a lane (the waiting and bound flags,
+a two-bit count of unstalled cycles since the last frame end and a flag
+for a one-beat frame) and drops the two of the earlier bubble count. Each
+release keeps the flow, settings, floorplan, pins, macros, grid and spare
+groups of the release that it replaces, and is held to the goals of that
+release, derived in the same way from its own netlist. The table below
+gives the goals that change.
+
+=======  ====================================  ==================================================
+Release  Goal                                  Bound
+=======  ====================================  ==================================================
+2.2      all of release 2.0's                  as release 2.0 (section 12.4)
+3.1      placed cells without spare cells      at most 49,517: the 38,805 synthesized cells plus
+                                               10,712
+4.1      placed cells without spare cells      at most 52,261: the 41,549 synthesized cells plus
+                                               10,712
+4.1      standard-cell area without spares     below 9,312.7 um2: release 2.1's 9,266.0 um2 plus
+                                               the 46.7 um2 that the netlist adds
+4.1      power at the workload                 below 106.80 mW, with 0.31 mW for the 118 added
+                                               flip-flops
+=======  ====================================  ==================================================
+
+Releases 1.0 to 4.0 keep the earlier bubble, which holds accepted beats for
+two cycles. A frame whose first beat the skid holds when such a bubble
+begins can therefore take 14 cycles from first beat in to first beat out,
+one more than the limit of section 2.8. This is a known limitation of
+those releases.
