@@ -32,7 +32,12 @@ release. Rows S1 to S16
 are those of release 4.0, the 1.2 GHz speed grade: S1 to S5 were found
 by a review of the change request before it was filed, and S6 to S16 by
 a review of the planned RTL changes, worked through by a reviewer who had
-only the specification and the plan, before the RTL was written.
+only the specification and the plan, before the RTL was written. Rows B1
+to B10 are those of releases 2.2, 3.1 and 4.1, which mend the register
+bubble: B1 to B3 are the faults that the change mends, B4 to B9 were found
+by a review of the change, worked through cycle by cycle and in proofs by
+a reviewer who had only the requirements, the specification and the RTL
+patches, and B10 by the first layout of release 4.1 (run 023).
 
 ====  ======================================  ========  ======================================  ==========================
 #     Failing case                            Severity  Fix                                     Test or run
@@ -54,11 +59,12 @@ R3    ``reg_req`` stays high across           serious   The management side star
       to fall never starts the second                   the returned acknowledge and busy are
       access.                                           low.
 R4    Under full traffic a one-cycle input    minor     After 32 cycles of waiting, the access  ``+test=regtraffic``
-      bubble can fall in the other lane's               asks the lane for a two-cycle bubble,
-      phase. The frames behind it still fill            which frees a slot in either phase.
-      every slot of their lane, and a table             The interface specification states the
-      write or counter read waits without               worst-case register latency.
-      end.
+      bubble can fall in the other lane's               asks the lane for a bubble, again
+      phase. The frames behind it still fill            every 32 cycles; from releases 2.2,
+      every slot of their lane, and a table             3.1 and 4.1 one bubble frees a slot in
+      write or counter read waits without               either phase (row B2). The interface
+      end.                                              specification states the worst-case
+                                                        register latency.
 R5    ``core_rst_n`` falls between edges      serious   ``sch*_tready`` and ``mac*_tvalid``     ``+test=reset_core``,
       while ``sch0_tvalid`` and                         are gated at the pin by                 ``+test=reset_mgmt``
       ``sch0_tready`` are high. The                     ``core_rst_n``, and ``reg_ack`` by
@@ -437,6 +443,51 @@ S15   The new gates' output nets are clock    moderate  The gated nets take the 
 S16   The specification still gives 1 GHz     minor     Sections 2.7, 6 and 12.7 give release   --
       figures, 610 load enables and 21                  4.0's figures.
       gates.
+B1    A register bubble holds a first beat    serious   The bubble binds only at a frame        bubble phase of the
+      that the skid has already accepted:               boundary with the skid empty and        stall_reserve run, case
+      with both lanes full of one-beat                  refuses the next frame through          release_2_1, run 023
+      frames, a one-beat frame that waits               ``sch*_tready``; no beat of a started
+      one cycle for its end spacing when the            frame is held (specification, section
+      bubble request comes leaves 14 cycles             2.7). Releases 2.2, 3.1 and 4.1.
+      after its first beat was accepted.
+B2    A bubble whose first held cycle is the  moderate  The bound bubble adds two unstalled     sign-off bench, regtraffic
+      idle cycle after a one-beat frame                 cycles to the start and end spacing of  and bubble phase register
+      moves the lane's stream by one cycle,             the next frame, so two starts and two   bounds, run 023
+      which in one phase frees no lookup                ends are at least four cycles apart.
+      slot and no counter read slot.
+B3    Release 4.0's Liberty models bound the  minor     The views take both reset bounds from   views of 4.1, run 023
+      release of core_rst_n at 1 ns against             the release's own functional
+      mgmt_clk, 167 ps looser than its 833              constraints and stop when one is
+      ps constraints.                                   missing.
+B4    The patched slice uses $rose in an      serious   The assertion compares with $past.      make rel41-rx-proof, make
+      assertion, which the formal flow's                                                        rel41-tail-proof, run 023
+      reader rejects, so the proofs of
+      release 4.1 cannot run.
+B5    The tail proof's seeded fault names     serious   A case of its own removes the           make rel41-tail-proof-
+      the old bubble counter and no longer              reservation from the new hold term.     fail-case, run 023
+      applies to release 4.1's slice.
+B6    A one-beat frame after a longer frame   minor     The specification states that no beat   bench latency checks,
+      waits one cycle in the skid behind a              of a started frame is held and that     bubble phase, run 023
+      bound bubble, so the statement that a             the one-cycle wait is the end
+      bubble holds no accepted beat is                  spacing's; the latency stays at most
+      false.                                            12.
+B7    After a last beat that reserves a       minor     The specification gives at most two     regtraffic's lost-beat
+      cycle a bubble costs one input cycle,             input cycles.                           check, run 023
+      not two.
+B8    A bubble request is not withdrawn when  minor     The specification states it; no limit   regtraffic's lost-beat
+      its access completes in a slot that               is affected.                            check, run 023
+      traffic left free, so it can bind
+      later and cost two cycles for no
+      access.
+B9    The interface's 'about 8 more cycles'   minor     The interface gives a free lookup slot  register latency bounds of
+      cannot be checked, and the counter                within 4 and a counter read slot        the bench, run 023
+      read slot comes later than the lookup             within 14 core_clk cycles of the
+      slot.                                             bubble request.
+B10   At 833 ps the bubble's refusal taken    moderate  Release 4.1 takes the refusal from      make rel41-rx-proof, sign-
+      from the pop and the next-cycle count             registers alone, proved equal at the    off goals, run 023
+      deepened the ready path, and the                  ports to release 2.2's slice.
+      layout's repair took 1,823 cells over
+      the goal.
 ====  ======================================  ========  ======================================  ==========================
 
 The last column names the run or report that covers each row. Whether each
