@@ -165,7 +165,7 @@ rel22-closure-reports:
 REL22_RELEASE   := eco/bubble/release_2_1.case
 REL22_CASES_DIR := $(REL22_DIR)/cases
 
-rel22-bench-fail-cases: rel22-src $(CELL_MODELS) $(REL22_RELEASE)
+rel22-bench-fail-cases: rel22-src eco2-src $(CELL_MODELS) $(REL22_RELEASE)
 	@folder=$(REL22_CASES_DIR)/release_2_1; \
 	rm -rf $$folder; mkdir -p $$folder; \
 	{ printf "%s\n" $(ECO2_RTL_FILES); printf '%s\n' $(addprefix $(REL22_SRC)/,$(SRAM_MODELS)); \
@@ -207,5 +207,17 @@ rel41-rx-proof rel41-rx-proof-fail-case: rel41-%:
 rel41-tail-proof rel41-tail-proof-fail-case: rel41-%:
 	@$(MAKE) --no-print-directory speed-$* $(REL41_VARS) SPEED_TAIL_PROOF_DIR=$(REL41_DIR)/tail_proof \
 	  SPEED_TAIL_PROOF_CASE=tests/cases/rel41_tail_proof_no_reservation.patch
+
+# ======================================================================
+# Pictures
+# ======================================================================
+
+# The pictures of the routed layouts in the README
+.PHONY: bubble-doc-pictures
+
+bubble-doc-pictures: $(REL22_PD)/final.png $(REL31_DIR)/pd/final.png $(REL41_DIR)/pd/final.png
+	convert $(REL22_PD)/final.png -resize 480x -colors 128 doc/layout_2_2.png
+	convert $(REL31_DIR)/pd/final.png -resize 440x -colors 128 doc/layout_3_1.png
+	convert $(REL41_DIR)/pd/final.png -resize 440x -colors 128 doc/layout_4_1.png
 
 .DEFAULT_GOAL := $(bubble_default_goal)
