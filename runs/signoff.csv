@@ -44,6 +44,57 @@ balloch_txas_eco2,setup_slack_ns,0.109827
 balloch_txas_eco2,synth_cells,39304
 balloch_txas_eco2,timed_endpoints,63368
 balloch_txas_eco2,wire_length_um,486640
+balloch_txas_rel22,bench_beats_per_cycle,1
+balloch_txas_rel22,bench_latency_cycles,11
+balloch_txas_rel22,cell_area_um2,9283.32
+balloch_txas_rel22,core_area_um2,42334.5
+balloch_txas_rel22,die_area_um2,43233.8
+balloch_txas_rel22,excepted_endpoints,3528
+balloch_txas_rel22,exceptions,21
+balloch_txas_rel22,function_cell_area_um2,9224.02
+balloch_txas_rel22,function_cells,49240
+balloch_txas_rel22,hold_slack_ns,0.006535
+balloch_txas_rel22,max_delays_ns,15
+balloch_txas_rel22,period_ns,1
+balloch_txas_rel22,power_mw,99.4788
+balloch_txas_rel22,setup_slack_ns,0.09823
+balloch_txas_rel22,synth_cells,39220
+balloch_txas_rel22,timed_endpoints,63397
+balloch_txas_rel22,wire_length_um,484396
+balloch_txas_rel31,bench_beats_per_cycle,1
+balloch_txas_rel31,bench_latency_cycles,11
+balloch_txas_rel31,cell_area_um2,9190.07
+balloch_txas_rel31,core_area_um2,35778.2
+balloch_txas_rel31,die_area_um2,36605.1
+balloch_txas_rel31,excepted_endpoints,3512
+balloch_txas_rel31,exceptions,21
+balloch_txas_rel31,function_cell_area_um2,9135.61
+balloch_txas_rel31,function_cells,49155
+balloch_txas_rel31,hold_slack_ns,0.007276
+balloch_txas_rel31,max_delays_ns,15
+balloch_txas_rel31,period_ns,1
+balloch_txas_rel31,power_mw,86.1856
+balloch_txas_rel31,setup_slack_ns,0.050141
+balloch_txas_rel31,synth_cells,38805
+balloch_txas_rel31,timed_endpoints,62473
+balloch_txas_rel31,wire_length_um,456075
+balloch_txas_rel41,bench_beats_per_cycle,1
+balloch_txas_rel41,bench_latency_cycles,11
+balloch_txas_rel41,cell_area_um2,9222.97
+balloch_txas_rel41,core_area_um2,42334.5
+balloch_txas_rel41,die_area_um2,43233.8
+balloch_txas_rel41,excepted_endpoints,3548
+balloch_txas_rel41,exceptions,21
+balloch_txas_rel41,function_cell_area_um2,9163.68
+balloch_txas_rel41,function_cells,51407
+balloch_txas_rel41,hold_slack_ns,0.002227
+balloch_txas_rel41,max_delays_ns,15.833
+balloch_txas_rel41,period_ns,0.833
+balloch_txas_rel41,power_mw,105.205
+balloch_txas_rel41,setup_slack_ns,0.069787
+balloch_txas_rel41,synth_cells,41549
+balloch_txas_rel41,timed_endpoints,63969
+balloch_txas_rel41,wire_length_um,480797
 balloch_txas_rev2,bench_beats_per_cycle,1
 balloch_txas_rev2,bench_latency_cycles,11
 balloch_txas_rev2,cell_area_um2,9325.3
