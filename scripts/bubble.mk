@@ -88,7 +88,9 @@ REL41_VARS    := SPEED_DIR=$(REL41_DIR) SPEED_PATCHES="$(REL41_PATCHES)" SPEED_C
                  SPEED_SIGNOFF_DIR=build/signoff/balloch_txas_rel41 \
                  SPEED_PIN_REFERENCE=$(REL22_PD)/final.def
 REL41_GOLD    := ECO2_SRC=$(REL22_SRC) SPEED_UNIT_PROOF_DIR=$(REL41_DIR)/unit_proofs \
-                 SPEED_RX_PROOF_DIR=$(REL41_DIR)/rx_proof
+                 SPEED_RX_PROOF_DIR=$(REL41_DIR)/rx_proof \
+                 LOCKSTEP_CASE=tests/cases/rel41_lockstep_ready_late.patch \
+                 SPEED_RX_PROOF_CASE=tests/cases/rel41_lockstep_ready_late.patch
 
 .PHONY: rel41-src rel41-synth rel41-place rel41-final
 
@@ -196,6 +198,9 @@ $(addprefix rel31-,$(REL31_TARGETS)): rel31-%:
 
 $(addprefix rel41-,$(REL41_TARGETS)): rel41-%:
 	@$(MAKE) --no-print-directory speed-$* $(REL41_VARS)
+
+# Their transition buffers are compared with release 2.0's report
+rel31-closure-reports rel41-closure-reports: rev2-repair-buffers
 
 # Release 4.1 against release 2.2, as release 4.0 against release 2.1
 rel41-lockstep rel41-lockstep-fail-case rel41-unit-proofs rel41-unit-proofs-fail-cases \
