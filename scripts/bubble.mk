@@ -202,6 +202,17 @@ $(addprefix rel41-,$(REL41_TARGETS)): rel41-%:
 # Their transition buffers are compared with release 2.0's report
 rel31-closure-reports rel41-closure-reports: rev2-repair-buffers
 
+# CI routes no layout, so release 3.1's pin segments are held to release
+# 2.0's placed one, whose ports, pin shapes and order the frozen tables
+# keep
+.PHONY: ways4-ci-floorplan ways4-ci-floorplan-cases
+
+ways4-ci-floorplan:
+	@$(MAKE) --no-print-directory ways4-floorplan WAYS4_PIN_REFERENCE=$(REV2_PD)/5_place.def
+
+ways4-ci-floorplan-cases:
+	@$(MAKE) --no-print-directory ways4-floorplan-cases WAYS4_PIN_REFERENCE=$(REV2_PD)/5_place.def
+
 # Release 4.1 against release 2.2, as release 4.0 against release 2.1
 rel41-lockstep rel41-lockstep-fail-case rel41-unit-proofs rel41-unit-proofs-fail-cases \
 rel41-rx-proof rel41-rx-proof-fail-case: rel41-%:
