@@ -382,6 +382,59 @@ values that differ from release 2.1's, unknown ones after a reset among
 them; a top that checks those buses for unknown values while ``tvalid`` is
 low must leave them out (interface specification, section 1).
 
+1.7 Releases 2.2, 3.1 and 4.1 views
+-----------------------------------
+
+Releases 2.2, 3.1 and 4.1 replace releases 2.1, 3.0 and 4.0 with the
+register bubble of the block specification's section 2.7 (section 12.8
+there). ``make release-views`` writes their views into
+``build/rel22/views``, ``build/rel31/views`` and ``build/rel41/views`` with
+the same scripts. Each is laid out anew in the footprint of the release
+that it replaces, so the top keeps its floorplan, pin access and supply
+access, and must be timed again with the new Liberty, SPEF and SDC views.
+The table below compares them with the releases that they replace (run
+023).
+
+=================================  ==========================================  ==========================================
+File                               Releases 2.2 and 4.1                        Release 3.1
+=================================  ==========================================  ==========================================
+``balloch_txas.lef``               the same file as in releases 2.0 to 4.0     the same file as in release 3.0
+``balloch_txas.gds``               new placement, clock trees and wiring on    the same, in release 3.0's outline
+                                   M1 to M7; M8, M9 and the pins are release
+                                   2.0's
+``balloch_txas.v``                 2.2: 49,240 cells and 539 spare cells;      49,155 cells and 495 spare cells
+                                   4.1: 51,407 and 539
+``balloch_txas_*.lib``             area 20,290.9 um2 (2.2) and 20,230.5 um2    area 17,445.7 um2 against 17,466.6
+                                   (4.1) against 20,333.2 and 20,224.5; arcs
+                                   of the new layouts
+``balloch_txas_{func,shift}.sdc``  budgets at the clock ports with the new     the same
+                                   clock trees
+=================================  ==========================================  ==========================================
+
+The ports, their functions and every figure of section 5 are unchanged.
+``sch*_tready`` falls at a frame boundary for a register bubble and stays
+low until the next frame may be accepted, and the acknowledge of an
+access that needed a bubble comes at another cycle (interface
+specification, section 5). The models of every release bound the release
+of ``core_rst_n`` by that release's own constraints (section 1.1): release
+4.1's at 833 ps against both clocks. Release 4.0's views built at commit
+``bb33c57`` shortened the ``mgmt_clk`` arc to 1 ns only; built again by
+``make speed-views`` at the current commit (run 023) they take 833 ps
+too. The mean
+clock arrival at the port registers, to which the top balances its own
+(section 4), and the power at the workload are given below (sign-offs of
+run 023, ``func``).
+
+==============  ======  ==============  ==============  ==============
+Figure          Corner  Release 2.2     Release 3.1     Release 4.1
+==============  ======  ==============  ==============  ==============
+``core_clk``    SS      272.8 ps        263.9 ps        283.4 ps
+``core_clk``    FF      169.4 ps        163.5 ps        177.0 ps
+``mgmt_clk``    SS      88.6 ps         106.0 ps        93.6 ps
+``mgmt_clk``    FF      54.2 ps         66.1 ps         58.0 ps
+Power           TT      99.48 mW        86.19 mW        105.20 mW
+==============  ======  ==============  ==============  ==============
+
 2 Outline and keep-outs
 =======================
 

@@ -38,4 +38,7 @@ Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area
 020     6c7d672     DRC windows   --      --       --      --        0      --       ``020_drc_windows.rst``
 021     c303df5     six layouts   +64.2   0        +7.4    0         0      9,217    ``021_clean_layouts.rst``
 022     bb33c57     release 4.0   +64.2   0        +7.4    0         0      9,217    ``022_release_4_0.rst``
+023     4712c36     release 2.2   +98.2   0        +6.5    0         0      9,283    ``023_bubble_mend.rst``
+023     4712c36     release 3.1   +50.1   0        +7.3    0         0      9,190    ``023_bubble_mend.rst``
+023     4712c36     release 4.1   +69.8   0        +2.2    0         0      9,223    ``023_bubble_mend.rst``
 ======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
