@@ -253,3 +253,21 @@ release 3.1 is release 3.0's.
 - A bubble request that outlives its access still binds and costs its two
   input cycles (design review row B8); the design was not changed for it.
 
+
+8 CI and the clean build
+========================
+
+``.ci/run`` (``make ci``) from a clean clone with an empty HOME:
+
+===========  ========  =======  ==================================================
+Commit       Result    Time     Note
+===========  ========  =======  ==================================================
+``0cf2086``  failed    2,058 s  group 2 stopped: ``ways4-ci-floorplan`` had left
+                                the Makefile with release 3.0's group; groups 1
+                                and 3 passed
+``a61209a``  passed    2,071 s  the target restored in ``scripts/bubble.mk``
+===========  ========  =======  ==================================================
+
+Both ran while a clean ``make signoff`` of commit ``0cf2086`` shared the
+machine, which started at 22:12 in another clean clone after its
+``make signoff-layouts`` (section 7). CLEANRESULT
