@@ -16,6 +16,11 @@ SHELL := /bin/bash
 
 PD_DIR   ?= build/pd
 THREADS  ?= 8
+
+# Processors for a pinned job: $(2) of those that make may use, from the
+# $(1)-th on, counted from 0 and wrapping round (scripts/pick_cpus.sh).
+# Under a narrower affinity mask every pinned job keeps within it.
+pick_cpus = $(or $(shell sh scripts/pick_cpus.sh $(1) $(2)),$(error pick_cpus: the processors that make may use could not be read))
 OPENROAD ?= openroad
 
 # ======================================================================

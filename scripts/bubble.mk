@@ -87,7 +87,8 @@ REL41_PATCHES := eco/speed/rtl.patch eco/speed/tb.patch eco/bubble/speed_rtl.pat
 REL41_VARS    := SPEED_DIR=$(REL41_DIR) SPEED_PATCHES="$(REL41_PATCHES)" SPEED_CONFIG=$(REL41_CONFIG) \
                  SPEED_SIGNOFF_DIR=build/signoff/balloch_txas_rel41 \
                  SPEED_PIN_REFERENCE=$(REL22_PD)/final.def
-REL41_GOLD    := ECO2_SRC=$(REL22_SRC) SPEED_UNIT_PROOF_DIR=$(REL41_DIR)/unit_proofs \
+REL41_GOLD    := ECO2_SRC=$(REL22_SRC) SPEED_RELEASE=4.1 SPEED_GOLD_RELEASE=2.2 \
+                 SPEED_UNIT_PROOF_DIR=$(REL41_DIR)/unit_proofs \
                  SPEED_RX_PROOF_DIR=$(REL41_DIR)/rx_proof \
                  LOCKSTEP_CASE=tests/cases/rel41_lockstep_ready_late.patch \
                  SPEED_RX_PROOF_CASE=tests/cases/rel41_lockstep_ready_late.patch

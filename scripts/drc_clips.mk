@@ -17,9 +17,10 @@ DRC_CLIP_DECK     := $(ASAP7_DIR)/drc/asap7.lydrc
 eco2_clip_folders  = $(addprefix $(ECO2_CLIPS_DIR)/,$(subst $(comma),_,$(ECO2_CLIP_WINDOWS)))
 
 # The deck asks for 8 threads, but in deep mode KLayout runs it in one.
-# Each run is pinned to one of these two cores, and the two clips of a
-# window run side by side.
-DRC_CLIP_CPUS ?= 0 1
+# Each run is pinned to one of these two cores, the first and second of
+# those that make may use, and the two clips of a window run side by
+# side.
+DRC_CLIP_CPUS ?= $(call pick_cpus,0,1) $(call pick_cpus,1,1)
 
 # Deck run on CLIP.gds, leaving CLIP.lyrdb, CLIP.log and its wall time
 # in CLIP.seconds; arguments are the clip without .gds and the core.

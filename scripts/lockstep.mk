@@ -32,7 +32,7 @@ define lockstep_reference
 	  sed -n 's/^module \([a-z0-9_]*\).*/\1/p' $$file; \
 	done | sed 's/.*/s\/\\b&\\b\/r21_&\/g/' > $(1)/rename.sed
 	@test $$(wc -l < $(1)/rename.sed) -eq $(words $(ECO2_RTL_FILES)) \
-	  || { echo "FAIL  release 2.1 does not define one module a file"; exit 1; }
+	  || { echo "FAIL  release $(SPEED_GOLD_RELEASE) does not define one module a file"; exit 1; }
 	@for file in $(ECO2_RTL_FILES); do \
 	  sed -f $(1)/rename.sed $$file > $(1)/$$(basename $$file); \
 	done

@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------
 # speed_rx_proof.mk
-# Release 4.0's input slice proved equal to release 2.1's
+# Release 4.0's input slice proved equal to release 2.1's, and release
+# 4.1's to release 2.2's
 # ----------------------------------------------------------------------
 
 speed_rx_proof_default_goal := $(.DEFAULT_GOAL)
@@ -16,7 +17,12 @@ SPEED_RX_PROOF_DIR   := build/speed_rx_proof
 SPEED_RX_PROOF_FILES := tests/formal/rx_slice_miter.sby tests/formal/rx_slice_miter.sv
 SPEED_RX_PROOF_CASE  := tests/cases/lockstep_ready_late.patch
 SPEED_RX_PROOF_LIMIT ?= 2400
-SPEED_RX_PROOF_CPUS  ?= 8
+SPEED_RX_PROOF_CPUS  ?= $(call pick_cpus,8,1)
+
+# The releases compared, named in the verdict: the speed grade's copy
+# (SPEED_SRC) and the one it is held to (ECO2_SRC)
+SPEED_RELEASE      ?= 4.0
+SPEED_GOLD_RELEASE ?= 2.1
 
 .PHONY: speed-rx-proof speed-rx-proof-fail-case
 
@@ -51,7 +57,7 @@ speed-rx-proof:
 	  elif [ "$$cover" != PASS ] || [ "$$reached" != "$$covers" ]; then \
 	    echo "speed-rx-proof: FAIL, cover task ended as '$$cover' with $$reached of $$covers covers reached"; exit 1; \
 	  else \
-	    echo "speed-rx-proof: PASS, release 4.0's input slice equals release 2.1's at its outputs from reset (abc pdr)"; \
+	    echo "speed-rx-proof: PASS, release $(SPEED_RELEASE)'s input slice equals release $(SPEED_GOLD_RELEASE)'s at its outputs from reset (abc pdr)"; \
 	    echo "  $$reached of $$covers covers reached, wall time $$wall s on core $(SPEED_RX_PROOF_CPUS)"; \
 	  fi
 

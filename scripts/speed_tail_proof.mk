@@ -10,10 +10,12 @@ SPEED_TAIL_PROOF_RTL   := $(addprefix $(SPEED_SRC)/rtl/,txas_rx_slice.sv txas_ho
 SPEED_TAIL_PROOF_FILES := tests/formal/tail_proof_speed.sby tests/formal/tail_proof_speed_top.sv
 SPEED_TAIL_PROOF_CASE  := tests/cases/speed_tail_proof_no_reservation.patch
 
-# Wall-time limit of each run in seconds, and the cores that it may use.
-# The cores differ from the release 1.0 proof's, so both can run at once.
+# Wall-time limit of each run in seconds, and the cores that it may use:
+# four of those that make may use, from the fifth on. Where make may use
+# eight or more, they differ from the release 1.0 proof's, so both can
+# run at once.
 SPEED_TAIL_PROOF_LIMIT ?= 1800
-SPEED_TAIL_PROOF_CPUS  ?= 4-7
+SPEED_TAIL_PROOF_CPUS  ?= $(call pick_cpus,4,4)
 
 .PHONY: speed-tail-proof speed-tail-proof-fail-case
 

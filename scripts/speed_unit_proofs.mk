@@ -22,7 +22,7 @@ speed_unit_proofs_default_goal := $(.DEFAULT_GOAL)
 # A time-out or an undecided result fails.
 SPEED_UNIT_PROOF_DIR   := build/speed_unit_proofs
 SPEED_UNIT_PROOF_LIMIT ?= 1800
-SPEED_UNIT_PROOF_CPUS  ?= 7
+SPEED_UNIT_PROOF_CPUS  ?= $(call pick_cpus,7,1)
 SPEED_UNIT_FORMAL      := tests/formal
 SPEED_COUNTERS_FILES   := $(SPEED_UNIT_FORMAL)/counters_equiv.ys $(SPEED_UNIT_FORMAL)/sram_counter_stub.sv
 SPEED_REWRITE_FILES    := $(SPEED_UNIT_FORMAL)/rewrite_equiv.ys $(SPEED_UNIT_FORMAL)/rewrite_clamped.sv
@@ -135,7 +135,7 @@ speed-tx-proof:
 	  elif [ "$$cover" != PASS ] || [ "$$reached" != "$$covers" ]; then \
 	    echo "speed-tx-proof: FAIL, cover task ended as '$$cover' with $$reached of $$covers covers reached"; exit 1; \
 	  else \
-	    echo "speed-tx-proof: PASS, release 4.0's output slice equals release 2.1's from any shared state (abc pdr)"; \
+	    echo "speed-tx-proof: PASS, release $(SPEED_RELEASE)'s output slice equals release $(SPEED_GOLD_RELEASE)'s from any shared state (abc pdr)"; \
 	    echo "  $$reached of $$covers covers reached, wall time $$wall s on core $(SPEED_UNIT_PROOF_CPUS)"; \
 	  fi
 

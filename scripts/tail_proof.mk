@@ -10,9 +10,10 @@ TAIL_PROOF_RTL    := $(addprefix rtl/,txas_rx_slice.sv txas_hold.sv txas_verdict
 TAIL_PROOF_FILES  := tests/formal/tail_proof.sby tests/formal/tail_proof_top.sv
 TAIL_PROOF_CASE   := tests/cases/tail_proof_no_reservation.patch
 
-# Wall-time limit of each run in seconds, and the cores that it may use
+# Wall-time limit of each run in seconds, and the cores that it may use:
+# the first four of those that make may use
 TAIL_PROOF_LIMIT  ?= 1800
-TAIL_PROOF_CPUS   ?= 0-3
+TAIL_PROOF_CPUS   ?= $(call pick_cpus,0,4)
 
 .PHONY: tail-proof tail-proof-fail-case
 
