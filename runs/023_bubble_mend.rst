@@ -230,9 +230,9 @@ release 3.1 is release 3.0's.
 7 Not run or unchecked
 ======================
 
-- ``make signoff`` of the new target did not run from a clean checkout:
-  the three sign-offs of section 5 ran by hand, one after the other, in
-  the working checkout, and the own checks beside them. A clean clone of
+- The three sign-offs of section 5 ran by hand, one after the other, in
+  the working checkout, and the own checks beside them; the clean
+  ``make signoff`` of section 8 did not end in this run. A clean clone of
   commit ``0cf2086``, built by ``make signoff-layouts`` with an empty
   HOME (the layouts of releases 1.0 and 2.0 and the three new ones side by
   side, 567 s, status 0), gave final DEF, GDS and netlist files of
@@ -270,4 +270,12 @@ Commit       Result    Time     Note
 
 Both ran while a clean ``make signoff`` of commit ``0cf2086`` shared the
 machine, which started at 22:12 in another clean clone after its
-``make signoff-layouts`` (section 7). CLEANRESULT
+``make signoff-layouts`` (section 7). That ``make signoff`` gave
+``SIGNOFF PASS`` with ``--release`` for releases 2.2, 3.1 and 4.1 (29
+checks each, ``lock`` not applicable in a clone whose parent folder holds
+no lock copy), and the own checks and cases of releases 2.2 and 3.1
+ended with exit 0. Release 4.1's own checks started at 00:03 and their
+log ends at 00:04, after the SLVT share, clock wiring and clock slew
+checks had passed: the loop was stopped there, before it ended, so it
+gave no verdict on release 4.1's own checks and no exit status. Run 024
+makes the clean ``make signoff`` again.

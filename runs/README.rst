@@ -41,4 +41,7 @@ Run     Commit      Stage         WNS     TNS      Hold    Overflow  DRC    Area
 023     4712c36     release 2.2   +98.2   0        +6.5    0         0      9,283    ``023_bubble_mend.rst``
 023     4712c36     release 3.1   +50.1   0        +7.3    0         0      9,190    ``023_bubble_mend.rst``
 023     4712c36     release 4.1   +69.8   0        +2.2    0         0      9,223    ``023_bubble_mend.rst``
+024     3efac76     clean 2.2     +98.2   0        +6.5    0         0      9,283    ``024_clean_signoff.rst``
+024     3efac76     clean 3.1     +50.1   0        +7.3    0         0      9,190    ``024_clean_signoff.rst``
+024     3efac76     clean 4.1     +69.8   0        +2.2    0         0      9,223    ``024_clean_signoff.rst``
 ======  ==========  ============  ======  =======  ======  ========  =====  =======  ====================================
