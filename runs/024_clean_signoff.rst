@@ -83,7 +83,9 @@ covers reached); its failing case failed as it must (5 s).
 
 ``.ci/run`` (``make ci``) of commit ``3efac76`` from a clean clone with an
 empty HOME, under ``taskset -c 8-14`` beside the clean ``make signoff``,
-passed in 2,109 s (35 minutes).
+passed in 2,109 s (35 minutes). The same for commit ``6e8faf8``, which
+adds this record and changes no script, passed in 1,590 s (26 minutes)
+on an otherwise idle machine with all 15 processors.
 
 4 Not run or unchecked
 ======================
